@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in
+it, and a second set of cases was raised later from the plan and the requirements alone. Each row is a
+case that failed on the plan as it then stood, with the fix now in the specification and the test or run
+that covers it. Runs named in the last column are runs of the top-level testbench (``+test=NAME``) unless
+stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The frequency sum over all 128 taps has no usable phase. With one path and a flat-spectrum code the
+       sum of conj(H1) H2 is about conj(h1[5]) minus the sum of the tap powers, near 0 at any offset.
+     - high
+     - Only significant taps, whose power is at or above a per-cell threshold, are summed.
+     - ``offsets``, and the model test of one and two paths at 0 and plus and minus 1,300 Hz
+   * - R2
+     - Smoothing two bursts without aligning their phase. A cell 1,302 Hz from the serving cell turns by
+       about 44 degrees a slot, and with b = 2 its served tap settles at 0.36 of its magnitude.
+     - high
+     - Phase-aligned smoothing. Pass 1 measures each cell's turn against the served taps, pass 2 stores
+       the smoothed tap already turned, and the extrapolator removes the turn from its ramp phase for
+       rewritten words.
+     - ``smoothing``, and the model test of two cells at plus and minus 651 Hz over 20 bursts
+   * - R3
+     - Smoothing is never seeded. After reset the tap history is undefined, and a bank switch brings in
+       a new cell smoothed against the old one.
+     - high
+     - A restart flag per cell, set by reset, enable and bank change and carried in the burst snapshot.
+       Pass 2 then stores the new taps unsmoothed and tracking restarts from the next valid measurement.
+     - ``seeding``, and the model test from all-ones and random history
+   * - R4
+     - Back-to-back requests on one antenna during pass 2 starve the tap-history writer and overflow its
+       queue.
+     - medium
+     - The writer takes the macro when its queue is half full. Such requests count as contended.
+     - ``workload`` (back-to-back requests during pass 2), ``burst_cycles``
+   * - R5
+     - Derotation overflows 16 bits. A chip of 2047 + j2047 stored left-aligned wraps after a 45 degree
+       turn.
+     - high
+     - The 12-bit input is stored times 8, which leaves one guard bit.
+     - ``fullscale``, and the model test of full-scale chips
+   * - R6
+     - A reset of ``axil_clk``'s domain alone while a coefficient write waits. The register bank later
+       acknowledges the held access, so the first write after the reset gets the old answer.
+     - high
+     - The slave raises its request only while the acknowledge is low. The register bank drops a held
+       access whose request falls before it is acknowledged.
+     - ``reset_axil``
+   * - R7
+     - During a ``clk`` reset, a write whose AW was taken but whose W was not can neither complete nor be
+       refused.
+     - medium
+     - AWREADY and WREADY rise together, only when AWVALID and WVALID are both high.
+     - ``reset_axil``
+   * - R8
+     - ``u_coef`` does not fit between the macro columns (411 um against a width of 416.64 um before
+       halos).
+     - medium
+     - ``u_coef`` sits at the south edge across the centre strip and the west end of the east column.
+       Halos are 40 um and channels about 150 um.
+     - Floorplan script and the CI floorplan check, global-route overflow at the channel mouths
+   * - R9
+     - A tap answer had no phasor while the lanes' phasor generator is busy with derotation, and its
+       stages used all 8 cycles.
+     - medium
+     - The extrapolator keeps its own phasor table. Smoothing and the multiply share edges 3 and 4, so
+       the first beat is taken at edge 6.
+     - ``requests`` (during derotation and in the first cycle after a commit), ``tap_latency_cycles``
+   * - R10
+     - The ceiling of 64,000 cells and the count used to choose ``LANES`` count different things, since
+       the flow adds about one ABC buffer per logic cell.
+     - low
+     - No change to the ceiling. Cells are counted without ABC buffers when ``LANES`` is chosen.
+     - First synthesis, counted with and without ABC buffers, in the run records
+   * - R11
+     - ``smp_ready`` low while both buffers are owned would stall every fill.
+     - low
+     - ``smp_ready`` is low while neither buffer can take the next burst.
+     - ``protocol`` (bursts faster than the slot rate)
+   * - C1
+     - A bank switch in the middle of a run. Pass 2 of the next burst overwrote every word of the cell
+       with {h, h}, while the extrapolator still had to serve the previous burst until the commit. A
+       change of the smoothing shift had the same effect within one generation.
+     - high
+     - Each generation keeps its own smoothing shift. A restarting cell with a committed generation
+       writes {h, smoothed old tap} with zero turn and a shift of 0, which still serves the old
+       generation and makes the old field harmless afterwards.
+     - ``seeding`` (answers during the burst after the switch), model test of the bank switch
+   * - C2
+     - Continuous requests on one antenna block the last tap-history writes. The queue stays below half
+       full, so the writer never gets the macro, and a commit that waits for it never comes.
+     - high
+     - From the last tap of pass 2 until its queue is empty the writer has priority, and the commit
+       waits for that. A pass-1 history read that has waited four cycles takes the macro.
+     - ``requests`` (one request every four cycles on one antenna during pass 2)
+   * - C3
+     - A cell whose taps all fade below the threshold. Both sums are 0, and a vectoring CORDIC given
+       (0, 0) returns about 99.9 degrees, a false offset of about 5.5 kHz that enters the tracking loop.
+     - high
+     - With no significant tap the tracked offset and residual are held, the turn is 0, and a pending
+       tracking restart waits for the next valid measurement.
+     - ``fade``, and the model test of the fade
+   * - C4
+     - An answer in progress at a commit mixed two generations, two taps from each.
+     - medium
+     - The generation, ramp, turn and tag are fixed at the request handshake, and a request is accepted
+       only while the answer buffer has room for its four beats.
+     - ``requests`` (a commit during an answer)
