@@ -188,7 +188,9 @@ The tag is then the number of the last committed burst modulo 4, or 0 when none 
 
 ``treq_ready`` is high only while the answer buffer has room for all four beats of one more request
 besides those already accepted, so a stall on ``tap_ready`` never delays the tap-history reads of a
-request already taken.
+request already taken. The buffer holds five beats, so one request is in flight at a time and the port
+sustains four beats in nine cycles. A request whose handshake falls on the edge of a commit is served
+from the generation before that commit.
 
 When the answer port is idle, ``tap_ready`` is high and the request is not contended, the first beat of
 the answer is transferred no more than 8 cycles after the request handshake (counting the request
@@ -213,7 +215,8 @@ either for a request that overlaps pass 2. The specification (section Tap answer
 Registers
 ---------
 
-Registers are 32 bits at word-aligned offsets. Reserved bits read as 0 and ignore writes. Writes honour
+Registers are 32 bits at word-aligned offsets. Reserved bits read as 0 and ignore writes. A write to a
+read-only register is answered OKAY and changes nothing. Writes honour
 ``s_axil_wstrb`` byte by byte. An access to an offset not listed here is answered SLVERR, reads with
 zero data, and writes change nothing.
 

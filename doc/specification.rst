@@ -156,8 +156,16 @@ With N = 0 (every tap faded below the threshold) the tracked offset is held and 
 pending. The turn is the angle of Q when Q was summed and N > 0, and 0 otherwise. After pass 2 the
 residual angle is the pass-2 angle when N > 0, and the last residual otherwise.
 
-Offsets are in 2^-32 turn per chip at 1.28 Mcps, so 1,302 Hz is 4,368,811 units and a pass-1 angle of
-about 65 degrees.
+Offsets are in 2^-32 turn per chip at 1.28 Mcps, so 1,302 Hz is 4,368,787 units and a pass-1 angle of
+about 23.4 degrees.
+
+A cell's restart (after reset, enable or a bank change) has two parts. The history part is used up by the
+next burst in which the cell is enabled: that burst measures no turn and stores its taps unsmoothed. The
+tracking part stays pending until a pass-1 measurement with N > 0 sets F. A restart written while a burst
+is in processing belongs to the next burst, and a restart of a cell that is not enabled waits until it
+is. With N = 0 the pass-1 angle register keeps its last value too. A cell that is not enabled in a burst
+keeps all its estimate registers. A cell has a committed generation when it was enabled in the last
+committed burst.
 
 Rotation and phasors
 ~~~~~~~~~~~~~~~~~~~~
@@ -311,8 +319,12 @@ Tap-history port
 Each tap-history macro has one port shared by the extrapolator's reads, pass 1's reads of the served
 taps and pass 2's read-modify-write. Reads of the extrapolator have priority. The writer queues its taps
 in an eight-entry queue and takes the macro when the queue is half full, and from the last tap of pass 2
-until the queue is empty; the commit waits for that. A pass-1 read that has waited four cycles takes the
+until the queue is empty. The commit waits for that. A pass-1 read that has waited four cycles takes the
 macro. A request that meets either case is contended.
+
+The writer turns its smoothed taps with the extrapolator's complex rotator, which saves a second
+16-bit complex multiplier. The two macros are therefore scheduled as one port with one access a cycle,
+and a forced write on one antenna also delays, and makes contended, a request on the other.
 
 Memories
 --------
