@@ -1,0 +1,134 @@
+# Portlandite-CE
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+WORK ?= build/portlandite
+VARIANT ?= base
+LANES ?=
+ORFS_ARGS ?=
+
+RESULTS = $(WORK)/results/ihp-sg13g2/portlandite/$(VARIANT)
+LOGS = $(WORK)/logs/ihp-sg13g2/portlandite/$(VARIANT)
+REPORTS = $(WORK)/reports/ihp-sg13g2/portlandite/$(VARIANT)
+STAMPS = $(WORK)/stamps/$(VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(WORK)) FLOW_VARIANT=$(VARIANT) $(if $(LANES),LANES=$(LANES)) $(ORFS_ARGS)
+STAGE = $(PYTHON) flow/stage_hash.py --work $(WORK) --orfs "$(ORFS)"
+
+.PHONY: help
+help:
+	@echo "flow:   restricted-views synth floorplan place cts route final ci-flow power-sources"
+	@echo "checks: check-banned check-banned-fault"
+	@echo "        (WORK=build folder, VARIANT=flow variant, LANES=lane count for a trial,"
+	@echo "        ORFS_ARGS=further flow settings)"
+
+# ---------------------------------------------------------------------------------------------------------
+# RTL, testbench and documents
+
+# ---------------------------------------------------------------------------------------------------------
+# flow
+
+# restricted views
+KIT_LIBERTY = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+
+.PHONY: restricted-views
+restricted-views:
+	@$(PYTHON) flow/stage_hash.py --stage restricted-views --stamp $(WORK)/stamps/restricted-views \
+		--files flow/restrict_library.py $(KIT_LIBERTY) \
+		--output $(WORK)/restricted/dont_use.txt $(WORK)/restricted/clock_cells.txt \
+			$(addprefix $(WORK)/restricted/,$(notdir $(KIT_LIBERTY))) \
+		--run "$(PYTHON) flow/restrict_library.py --out $(WORK)/restricted"
+
+# synthesis
+.PHONY: synth
+synth: restricted-views
+	@$(STAGE) --stage synth --stamp $(STAMPS)/synth --after $(WORK)/stamps/restricted-views \
+		--output $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb \
+		--run "rm -f $(RESULTS)/clock_period.txt && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth"
+	@$(PYTHON) flow/scripts/count_cells.py $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/cell_count.txt
+
+# floorplan, macros, pins, scan flops and power grid
+.PHONY: floorplan
+floorplan: synth
+	@$(STAGE) --stage floorplan --stamp $(STAMPS)/floorplan --after $(STAMPS)/synth \
+		--output $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.v \
+		--run "$(ORFS) do-floorplan && $(call write-netlist,2_floorplan)"
+
+# global and detailed placement, with the scan chains stitched
+.PHONY: place
+place: floorplan
+	@$(STAGE) --stage place --stamp $(STAMPS)/place --after $(STAMPS)/floorplan \
+		--output $(RESULTS)/3_place.odb $(RESULTS)/3_place.v \
+		--run "$(ORFS) do-place && $(call write-netlist,3_place)"
+
+# clock tree and timing repair
+.PHONY: cts
+cts: place
+	@$(STAGE) --stage cts --stamp $(STAMPS)/cts --after $(STAMPS)/place \
+		--files flow/scripts/cts_post.tcl \
+		--output $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.v \
+		--run "$(ORFS) do-cts && $(call write-netlist,4_cts)"
+
+# global and detailed routing, fill cells
+.PHONY: route
+route: cts
+	@$(STAGE) --stage route --stamp $(STAMPS)/route --after $(STAMPS)/cts \
+		--output $(RESULTS)/5_route.odb $(RESULTS)/5_route.v \
+		--run "$(ORFS) do-route && $(call write-netlist,5_route)"
+
+# metal fill, final reports and GDS
+.PHONY: final
+final: route
+	@$(STAGE) --stage final --stamp $(STAMPS)/final --after $(STAMPS)/route \
+		--output $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
+		--run "$(ORFS) do-finish do-gds"
+
+# IR-drop feed points for sign-off, from the stripes of the built grid
+.PHONY: power-sources
+power-sources: floorplan
+	openroad -python -no_splash -exit flow/power_sources.py $(RESULTS)/2_floorplan.odb \
+		--out signoff/portlandite_power.toml
+
+# A netlist is written at every stage so that the banned-cell check sees each one.
+define write-netlist
+printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(RESULTS))/$(1).odb $(abspath $(RESULTS))/$(1).v \
+	> $(WORK)/write_$(1).tcl && openroad -no_init -no_splash -exit $(WORK)/write_$(1).tcl > $(LOGS)/$(1)_netlist.log
+endef
+
+# CI: through global placement, then the checks of constraints, macros and supplies
+.PHONY: ci-flow
+ci-flow: floorplan
+	@$(STAGE) --stage global-place --stamp $(STAMPS)/global-place --after $(STAMPS)/floorplan \
+		--output $(RESULTS)/3_3_place_gp.odb \
+		--run "$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
+	@for sdc in portlandite_flow portlandite_func portlandite_shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_flow_check.tcl RUN_LOG_NAME_STEM=ci_$$sdc \
+			CI_CHECK_DB=3_3_place_gp.odb CI_CHECK_SDC=$(CURDIR)/flow/constraints/$$sdc.sdc \
+			CI_CHECK_LOGS="$(wildcard $(abspath $(LOGS))/2_*.log $(abspath $(LOGS))/3_*.log)" || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------------------------------------
+# banned cells
+
+NETLISTS = $(wildcard $(addprefix $(RESULTS)/,1_2_yosys.v 2_floorplan.v 3_place.v 4_cts.v 5_route.v 6_final.v \
+	6_final.gds))
+
+.PHONY: check-banned
+check-banned:
+	@test -n "$(NETLISTS)" || { echo "check-banned: no netlist in $(RESULTS)"; exit 1; }
+	$(PYTHON) flow/check_banned_cells.py $(NETLISTS)
+
+# The fault netlist holds a clock tree leaf built from sg13g2_buf_1 and a nand4, so the check must fail.
+.PHONY: check-banned-fault
+check-banned-fault:
+	@mkdir -p $(WORK)
+	@if $(PYTHON) flow/check_banned_cells.py tests/faults/banned_cells.v > $(WORK)/check_banned_fault.log 2>&1; \
+	then echo "check-banned-fault: the check passed a netlist with banned cells"; exit 1; fi
+	@grep -q "sg13g2_buf_1 on clock net" $(WORK)/check_banned_fault.log
+	@grep -q "sg13g2_nand4_1 banned" $(WORK)/check_banned_fault.log
+	@echo "check-banned-fault: the check failed as it must"

@@ -1,0 +1,13 @@
+# port budgets from the built tree
+# The constraints are read again now that the tree exists, so that every port delay counts from the mean
+# clock arrival at the registers. Repair before this would have aimed at ideal clocks.
+set ::clock_tree_built 1
+source $::env(PORTLANDITE_CONSTRAINTS)/portlandite_flow.sdc
+estimate_parasitics -placement
+
+# timing repair
+repair_timing_helper
+
+# legalize
+detailed_placement
+check_placement -verbose
