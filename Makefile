@@ -21,6 +21,7 @@ STAGE = $(PYTHON) flow/stage_hash.py --work $(WORK) --orfs "$(ORFS)"
 
 .PHONY: help
 help:
+	@echo "tests:  ci model-tests cases check-cases bench check-floorplan check-floorplan-fault"
 	@echo "flow:   restricted-views synth floorplan place cts route final ci-flow power-sources"
 	@echo "checks: check-banned check-banned-fault"
 	@echo "        (WORK=build folder, VARIANT=flow variant, LANES=lane count for a trial,"
@@ -28,6 +29,37 @@ help:
 
 # ---------------------------------------------------------------------------------------------------------
 # RTL, testbench and documents
+
+include tests/cases.mk
+
+# the README's test command: everything CI runs, counted step by step
+.PHONY: ci
+ci:
+	tests/run_ci.sh
+
+.PHONY: model-tests
+model-tests:
+	python3 -m pytest -q model
+
+# testbench on the RTL through sign-off
+.PHONY: bench
+bench:
+	signoff run signoff/portlandite.toml --only lock,design,bench -j 8 --out build/signoff/bench
+
+# floorplan and scan targets on the globally placed database, and the check's own fault
+.PHONY: check-floorplan
+check-floorplan:
+	openroad -python -no_splash -exit flow/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb --ci
+
+.PHONY: check-floorplan-fault
+check-floorplan-fault:
+	@cp $(RESULTS)/3_3_place_gp.odb $(WORK)/floorplan_fault.odb
+	openroad -python -no_splash -exit tests/faults/floorplan_fault.py --odb $(WORK)/floorplan_fault.odb --kind macro
+	@if openroad -python -no_splash -exit flow/check_floorplan.py --odb $(WORK)/floorplan_fault.odb --ci \
+		> $(WORK)/floorplan_fault.log 2>&1; \
+	then echo "check-floorplan-fault: the check passed a macro turned R90"; exit 1; fi
+	@grep -qi "R90" $(WORK)/floorplan_fault.log
+	@echo "check-floorplan-fault: the check failed as it must"
 
 # ---------------------------------------------------------------------------------------------------------
 # flow

@@ -188,12 +188,12 @@ The tag is then the number of the last committed burst modulo 4, or 0 when none 
 
 ``treq_ready`` is high only while the answer buffer has room for all four beats of one more request
 besides those already accepted, so a stall on ``tap_ready`` never delays the tap-history reads of a
-request already taken. The buffer holds five beats, so one request is in flight at a time and the port
+request already taken. The buffer holds six beats, so one request is in flight at a time and the port
 sustains four beats in nine cycles. A request whose handshake falls on the edge of a commit is served
 from the generation before that commit.
 
 When the answer port is idle, ``tap_ready`` is high and the request is not contended, the first beat of
-the answer is transferred no more than 8 cycles after the request handshake (counting the request
+the answer is transferred 7 cycles after the request handshake, within the limit of 8 (counting the request
 handshake edge as 0). A request is contended when one of its four tap-history reads waits for the
 writer of the tap history or for a forced read of pass 1. Contended requests are counted in
 CONTENDED_COUNT. A burst's schedule only delays a request in these two cases.

@@ -299,13 +299,15 @@ Tap-answer pipeline
      - The tap-history macro samples the first address (the other three follow on edges 2 to 4)
    * - 2
      - Read data captured; phasor looked up from the extrapolator's own table
-   * - 3, 4
-     - Smoothing and the 16-bit complex multiply
-   * - 5
-     - Rounding and saturation into the answer buffer
+   * - 3
+     - Difference and shift of the smoothing
+   * - 4, 5
+     - Smoothing sum and the 16-bit complex multiply
    * - 6
+     - Rounding and saturation into the answer buffer
+   * - 7
      - First beat transferred
-   * - 7, 8
+   * - 8
      - Spare, against the limit of 8
 
 The extrapolator keeps its own phasor table of three cells by eight segments for the served generation,

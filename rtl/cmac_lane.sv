@@ -1,6 +1,7 @@
 // One complex multiply-accumulate lane of the correlator.
 // Each cycle it multiplies a chip by a coefficient in two stages and adds the
-// product to the accumulator of the window half that the chip belongs to. In
+// product to the accumulator of the window half that the chip belongs to, the
+// lower 20 bits first and the upper 20 bits a cycle later. In
 // derotation the coefficient input carries a phasor and the product is rounded
 // and saturated into a rotated chip instead of being accumulated.
 
@@ -121,60 +122,100 @@ module cmac_lane (
     end
 
     // Stage 3: half-window accumulators
+    // The 40-bit sums are kept as 20-bit halves. The upper halves run one
+    // cycle behind the lower ones and add the registered carry, so a result
+    // is complete one cycle after its last product.
     logic accumulate;
-    logic accumulator_clk;
+    logic lower_clk;
+    logic upper_accumulate;
+    logic upper_first;
+    logic upper_last;
+    logic upper_half;
+    logic upper_clk;
 
     assign accumulate = sum_valid & ~sum_rotate;
 
-    clock_gate u_accumulator_gate (
-        .clk(clk),
-        .enable(accumulate),
-        .test_enable(test_mode),
-        .gated_clk(accumulator_clk)
-    );
-
-    logic signed [39:0] half1_real;
-    logic signed [39:0] half1_imag;
-    logic signed [39:0] half2_real;
-    logic signed [39:0] half2_imag;
-    logic signed [39:0] base_real;
-    logic signed [39:0] base_imag;
-    logic signed [39:0] total_real;
-    logic signed [39:0] total_imag;
-
-    // One adder pair serves both halves, since a chip belongs to one of them.
-    always_comb begin
-        if (sum_first) begin
-            base_real = '0;
-            base_imag = '0;
-        end else if (sum_half) begin
-            base_real = half2_real;
-            base_imag = half2_imag;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upper_accumulate <= 1'b0;
+            upper_first <= 1'b0;
+            upper_last <= 1'b0;
+            upper_half <= 1'b0;
         end else begin
-            base_real = half1_real;
-            base_imag = half1_imag;
+            upper_accumulate <= accumulate;
+            upper_first <= sum_first;
+            upper_last <= sum_last;
+            upper_half <= sum_half;
         end
     end
 
-    assign total_real = base_real + 40'(sum_real);
-    assign total_imag = base_imag + 40'(sum_imag);
+    clock_gate u_lower_gate (
+        .clk(clk),
+        .enable(accumulate),
+        .test_enable(test_mode),
+        .gated_clk(lower_clk)
+    );
+
+    clock_gate u_upper_gate (
+        .clk(clk),
+        .enable(upper_accumulate),
+        .test_enable(test_mode),
+        .gated_clk(upper_clk)
+    );
+
+    // Index 0 holds the first window half and index 1 the second.
+    logic [19:0] lower_real [2];
+    logic [19:0] lower_imag [2];
+    logic [19:0] upper_real [2];
+    logic [19:0] upper_imag [2];
+
+    // Lower halves
+    // One adder pair serves both halves, since a chip belongs to one of them.
+    logic [19:0] lower_base_real;
+    logic [19:0] lower_base_imag;
+    logic [20:0] lower_total_real;
+    logic [20:0] lower_total_imag;
+    logic        carry_real;
+    logic        carry_imag;
+    logic [19:0] upper_addend_real;
+    logic [19:0] upper_addend_imag;
+
+    assign lower_base_real = sum_first ? 20'd0 : lower_real[sum_half];
+    assign lower_base_imag = sum_first ? 20'd0 : lower_imag[sum_half];
+    assign lower_total_real = {1'b0, lower_base_real} + {1'b0, sum_real[19:0]};
+    assign lower_total_imag = {1'b0, lower_base_imag} + {1'b0, sum_imag[19:0]};
 
     // A first product clears the other half, so no accumulator needs a reset.
-    always_ff @(posedge accumulator_clk) begin
-        if (sum_half) begin
-            half2_real <= total_real;
-            half2_imag <= total_imag;
-        end else begin
-            half1_real <= total_real;
-            half1_imag <= total_imag;
+    always_ff @(posedge lower_clk) begin
+        lower_real[sum_half] <= lower_total_real[19:0];
+        lower_imag[sum_half] <= lower_total_imag[19:0];
+        if (sum_first) begin
+            lower_real[~sum_half] <= '0;
+            lower_imag[~sum_half] <= '0;
         end
-        if (sum_first & sum_half) begin
-            half1_real <= '0;
-            half1_imag <= '0;
-        end
-        if (sum_first & ~sum_half) begin
-            half2_real <= '0;
-            half2_imag <= '0;
+        carry_real <= lower_total_real[20];
+        carry_imag <= lower_total_imag[20];
+        upper_addend_real <= 20'($signed(sum_real[31:20]));
+        upper_addend_imag <= 20'($signed(sum_imag[31:20]));
+    end
+
+    // Upper halves
+    logic [19:0] upper_base_real;
+    logic [19:0] upper_base_imag;
+    logic [19:0] upper_total_real;
+    logic [19:0] upper_total_imag;
+
+    assign upper_base_real = upper_first ? 20'd0 : upper_real[upper_half];
+    assign upper_base_imag = upper_first ? 20'd0 : upper_imag[upper_half];
+    assign upper_total_real = upper_base_real + upper_addend_real + 20'(carry_real);
+    assign upper_total_imag = upper_base_imag + upper_addend_imag + 20'(carry_imag);
+
+    always_ff @(posedge upper_clk) begin
+        upper_real[upper_half] <= upper_total_real;
+        upper_imag[upper_half] <= upper_total_imag;
+        if (upper_first) begin
+            upper_real[~upper_half] <= '0;
+            upper_imag[~upper_half] <= '0;
         end
     end
 
@@ -182,12 +223,12 @@ module cmac_lane (
         if (!rst_n) begin
             result_valid <= 1'b0;
         end else begin
-            result_valid <= accumulate & sum_last;
+            result_valid <= upper_accumulate & upper_last;
         end
     end
 
-    assign result_half1 = {half1_imag, half1_real};
-    assign result_half2 = {half2_imag, half2_real};
+    assign result_half1 = {upper_imag[0], lower_imag[0], upper_real[0], lower_real[0]};
+    assign result_half2 = {upper_imag[1], lower_imag[1], upper_real[1], lower_real[1]};
 
     // Stage 3: rotated chip
     function automatic logic [15:0] round_saturate(input logic signed [31:0] value);

@@ -400,8 +400,6 @@ module correlator #(
     read_tag_t   data_tag;
     logic        derot_mode;
     logic        derot_upper;
-    logic [31:0] chip_common;
-    logic [31:0] chip_lane1;
     logic        chip_second_half;
     logic [63:0] selected_word;
     logic [31:0] selected_chip;
@@ -416,21 +414,6 @@ module correlator #(
             derot_upper <= 1'b0;
         end else begin
             derot_upper <= data_tag.derot;
-        end
-    end
-
-    // Lane 1 has its own chip register, so it can take antenna 1 in
-    // derotation without a multiplexer in front of its multipliers.
-    always_ff @(posedge clk) begin
-        if (data_tag.derot) begin
-            chip_common <= proc_read_data_ant0[31:0];
-            chip_lane1 <= proc_read_data_ant1[31:0];
-        end else if (derot_upper) begin
-            chip_common <= proc_read_data_ant0[63:32];
-            chip_lane1 <= proc_read_data_ant1[63:32];
-        end else if (data_tag.chip) begin
-            chip_common <= selected_chip;
-            chip_lane1 <= selected_chip;
         end
     end
 
@@ -532,10 +515,16 @@ module correlator #(
         logic [31:0] lane_rotated;
         logic [31:0] lane_chip;
 
-        if (lane == 1) begin : g_own_chip
-            assign lane_chip = chip_lane1;
-        end else begin : g_shared_chip
-            assign lane_chip = chip_common;
+        // Every lane has its own chip register, placed next to its
+        // multipliers, and lane 1 takes antenna 1 in derotation.
+        always_ff @(posedge clk) begin
+            if (data_tag.derot) begin
+                lane_chip <= (lane == 1) ? proc_read_data_ant1[31:0] : proc_read_data_ant0[31:0];
+            end else if (derot_upper) begin
+                lane_chip <= (lane == 1) ? proc_read_data_ant1[63:32] : proc_read_data_ant0[63:32];
+            end else if (data_tag.chip) begin
+                lane_chip <= selected_chip;
+            end
         end
 
         // In a short last block the lanes past tap 127 run but report nothing.

@@ -168,6 +168,7 @@ module freq_estimator (
     logic [3:0] product_step;
     logic [1:0] product_cell;
     logic       product_last;
+    logic [1:0] ending_cell;
     logic [1:0] sum_cell;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -184,6 +185,7 @@ module freq_estimator (
             product_step <= '0;
             product_cell <= '0;
             product_last <= 1'b0;
+            ending_cell <= '0;
             sum_cell <= '0;
         end else begin
             operand_valid <= issuing;
@@ -198,7 +200,8 @@ module freq_estimator (
             product_step <= partial_step;
             product_cell <= partial_cell;
             product_last <= partial_last;
-            sum_cell <= product_cell;
+            ending_cell <= product_cell;
+            sum_cell <= ending_cell;
         end
     end
 
@@ -248,6 +251,7 @@ module freq_estimator (
     logic               significant;
     logic               add_product;
     logic               add_turn;
+    logic               sums_ending;
     logic               sums_complete;
     logic               sum_clk;
     logic signed [41:0] p_real;
@@ -259,7 +263,12 @@ module freq_estimator (
     logic signed [41:0] addend;
     logic signed [41:0] operand;
     logic               carry;
-    logic signed [41:0] accumulated;
+    logic [21:0]        lower_sum;
+    logic [3:0]         upper_target;
+    logic [20:0]        upper_addend;
+    logic [20:0]        upper_operand;
+    logic               upper_carry;
+    logic [20:0]        upper_sum;
 
     assign threshold = cell_threshold[32*product_cell +: 32];
     assign power = {1'b0, power_first} + 32'(product);
@@ -272,6 +281,8 @@ module freq_estimator (
             power_first <= '0;
             significant <= 1'b0;
             write_target <= '0;
+            upper_target <= '0;
+            sums_ending <= 1'b0;
             sums_complete <= 1'b0;
         end else begin
             if (product_valid && product_step == 4'd0) begin
@@ -281,7 +292,9 @@ module freq_estimator (
                 significant <= (power >= threshold);
             end
             write_target <= product_target & {4{add_product | add_turn}};
-            sums_complete <= product_valid && product_step == LAST_STEP && product_last;
+            upper_target <= write_target;
+            sums_ending <= product_valid && product_step == LAST_STEP && product_last;
+            sums_complete <= sums_ending;
         end
     end
 
@@ -292,12 +305,25 @@ module freq_estimator (
         carry <= product_subtract;
     end
 
-    // Stage 4: sum write
-    assign accumulated = addend + operand + 42'(carry);
+    // Stage 4: lower sum write, upper sum read
+    // The upper 21 bits of a sum are read and written one cycle after the
+    // lower ones with the registered carry. A sum is read again two cycles
+    // later at the earliest, so both halves are current by then.
+    assign lower_sum = {1'b0, addend[20:0]} + {1'b0, operand[20:0]} + 22'(carry);
+
+    always_ff @(posedge sum_clk) begin
+        upper_addend <= ({21{write_target[0]}} & p_real[41:21]) | ({21{write_target[1]}} & p_imag[41:21]) |
+                        ({21{write_target[2]}} & q_real[41:21]) | ({21{write_target[3]}} & q_imag[41:21]);
+        upper_operand <= operand[41:21];
+        upper_carry <= lower_sum[21];
+    end
+
+    // Stage 5: upper sum write
+    assign upper_sum = upper_addend + upper_operand + 21'(upper_carry);
 
     clock_gate u_sum_gate (
         .clk(clk),
-        .enable((write_target != 4'd0) || (add_product && product_step == 4'd2) || sums_clear),
+        .enable((write_target != 4'd0) || (upper_target != 4'd0) || (add_product && product_step == 4'd2) || sums_clear),
         .test_enable(test_mode),
         .gated_clk(sum_clk)
     );
@@ -320,16 +346,28 @@ module freq_estimator (
                 count <= count + 9'd1;
             end
             if (write_target[0]) begin
-                p_real <= accumulated;
+                p_real[20:0] <= lower_sum[20:0];
             end
             if (write_target[1]) begin
-                p_imag <= accumulated;
+                p_imag[20:0] <= lower_sum[20:0];
             end
             if (write_target[2]) begin
-                q_real <= accumulated;
+                q_real[20:0] <= lower_sum[20:0];
             end
             if (write_target[3]) begin
-                q_imag <= accumulated;
+                q_imag[20:0] <= lower_sum[20:0];
+            end
+            if (upper_target[0]) begin
+                p_real[41:21] <= upper_sum;
+            end
+            if (upper_target[1]) begin
+                p_imag[41:21] <= upper_sum;
+            end
+            if (upper_target[2]) begin
+                q_real[41:21] <= upper_sum;
+            end
+            if (upper_target[3]) begin
+                q_imag[41:21] <= upper_sum;
             end
         end
     end
@@ -340,6 +378,7 @@ module freq_estimator (
         ANGLE_P,
         ANGLE_Q,
         TRACK,
+        SCALE,
         UPDATE
     } angle_state_t;
 
@@ -356,6 +395,8 @@ module freq_estimator (
     logic [31:0]        tracked;
     logic [2:0]         gain;
     logic signed [32:0] error;
+    logic signed [32:0] difference;
+    logic [31:0]        tracked_held;
     logic [31:0]        correction;
     logic [2:0]         restart_pending;
 
@@ -384,6 +425,8 @@ module freq_estimator (
             cordic_started <= 1'b0;
             frequency_angle <= '0;
             turn_angle <= '0;
+            difference <= '0;
+            tracked_held <= '0;
             correction <= '0;
             cell_closing <= 1'b0;
             sums_clear <= 1'b0;
@@ -429,7 +472,12 @@ module freq_estimator (
                     end
                 end
                 TRACK: begin
-                    correction <= 32'(error >>> gain);
+                    difference <= error;
+                    tracked_held <= tracked;
+                    angle_state <= SCALE;
+                end
+                SCALE: begin
+                    correction <= 32'(difference >>> gain);
                     angle_state <= UPDATE;
                 end
                 default: begin
@@ -465,7 +513,7 @@ module freq_estimator (
                         offset[32*closing_cell +: 32] <= measured;
                         restart_pending[closing_cell] <= 1'b0;
                     end else begin
-                        offset[32*closing_cell +: 32] <= tracked + correction;
+                        offset[32*closing_cell +: 32] <= tracked_held + correction;
                     end
                 end
                 if (count != 9'd0 && turn_summed) begin

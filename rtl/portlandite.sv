@@ -1,6 +1,6 @@
 // Portlandite-CE midamble channel and frequency-offset estimator, top level
 module portlandite #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic        clk,
     input  logic        axil_clk,

@@ -49,6 +49,15 @@ module sample_out (
     logic [95:0]            rounded;
     logic [95:0]            head_data;
     logic [127:0]           drain_word;
+    logic [1:0]             next_write_pointer;
+    logic [DEPTH-1:0]       write_select;
+    logic                   skid_valid;
+    logic [47:0]            skid_data;
+    logic                   skid_last;
+    logic [1:0]             skid_tag;
+    logic [47:0]            next_data;
+    logic                   next_last;
+    logic [1:0]             next_tag;
 
     // Read issue
     assign in_flight = 3'(drain_read) + 3'(flight_valid) + 3'(arrive_valid);
@@ -110,7 +119,7 @@ module sample_out (
     // Word queue
     assign queue_push = arrive_valid;
     assign output_free = ~drt_valid | drt_ready;
-    assign output_load = output_free & (queue_count != 3'd0);
+    assign output_load = ~skid_valid & (queue_count != 3'd0);
     assign queue_pop = output_load & high_half;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -133,20 +142,64 @@ module sample_out (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (queue_push) begin
-            queue_data[write_pointer] <= rounded;
-            queue_last[write_pointer] <= arrive_last;
-            queue_tag[write_pointer] <= drain_number;
+    // The entry to be written is decoded a cycle ahead, to keep the pointer
+    // compare off the enables of the wide entries.
+    assign next_write_pointer = !queue_push ? write_pointer :
+                                (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_select <= '0;
+        end else begin
+            for (int entry = 0; entry < DEPTH; entry++) begin
+                write_select[entry] <= flight_valid && (next_write_pointer == 2'(entry));
+            end
+        end
+    end
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        always_ff @(posedge clk) begin
+            if (write_select[entry]) begin
+                queue_data[entry] <= rounded;
+                queue_last[entry] <= arrive_last;
+                queue_tag[entry] <= drain_number;
+            end
         end
     end
 
     // Chips of a committed burst still on their way out
-    assign drain_busy = (in_flight != 3'd0) | (queue_count != 3'd0) | drt_valid;
+    assign drain_busy = (in_flight != 3'd0) | (queue_count != 3'd0) | skid_valid | drt_valid;
 
-    // Output register, chip 2w from the low half of each entry
+    // Next chip, 2w from the low half of each entry
     assign head_data = queue_data[read_pointer];
+    assign next_data = high_half ? {head_data[95:84], head_data[83:72], head_data[47:36], head_data[35:24]}
+                                 : {head_data[71:60], head_data[59:48], head_data[23:12], head_data[11:0]};
+    assign next_last = high_half & queue_last[read_pointer];
+    assign next_tag = queue_tag[read_pointer];
 
+    // Skid register
+    // A chip leaves the queue whenever the skid register is empty, and waits
+    // there if the output is stalled. drt_ready then steers only the output
+    // register and never reaches the queue.
+    always_ff @(posedge clk) begin
+        if (!skid_valid) begin
+            skid_data <= next_data;
+            skid_last <= next_last;
+            skid_tag <= next_tag;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+        end else if (output_free) begin
+            skid_valid <= 1'b0;
+        end else if (output_load) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    // Output register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drt_valid <= 1'b0;
@@ -154,12 +207,15 @@ module sample_out (
             drt_last <= 1'b0;
             drt_tag <= '0;
         end else if (output_free) begin
-            drt_valid <= output_load;
-            if (output_load) begin
-                drt_data <= high_half ? {head_data[95:84], head_data[83:72], head_data[47:36], head_data[35:24]}
-                                      : {head_data[71:60], head_data[59:48], head_data[23:12], head_data[11:0]};
-                drt_last <= high_half & queue_last[read_pointer];
-                drt_tag <= queue_tag[read_pointer];
+            drt_valid <= skid_valid | output_load;
+            if (skid_valid) begin
+                drt_data <= skid_data;
+                drt_last <= skid_last;
+                drt_tag <= skid_tag;
+            end else if (output_load) begin
+                drt_data <= next_data;
+                drt_last <= next_last;
+                drt_tag <= next_tag;
             end
         end
     end

@@ -53,10 +53,10 @@ module tap_extrapolator (
     output logic        contended
 );
 
-    // Beats that the answer buffer holds, output register included. Five is
-    // enough for one request at a time, about four beats in nine cycles,
-    // far above what the joint detector asks for.
-    localparam int FIFO_DEPTH = 4;
+    // Beats that the answer buffer holds, output register included. One
+    // request is read at a time, and six beats keep four beats in nine cycles
+    // with the seven-cycle answer pipeline.
+    localparam int FIFO_DEPTH = 5;
     localparam int CAPACITY = FIFO_DEPTH + 1;
     localparam int ENTRIES = 24;
 
@@ -108,7 +108,9 @@ module tap_extrapolator (
     logic        read_zero;
     logic        read_rewritten;
     logic        read_word_antenna;
-    logic [4:0]  read_entry;
+    logic [23:0] read_select_served;
+    logic [23:0] read_select_turned;
+    logic [23:0] issue_entry;
     logic [2:0]  read_shift;
     logic [1:0]  read_tag;
     logic        read_last;
@@ -121,8 +123,15 @@ module tap_extrapolator (
     logic        data_last;
     logic [31:0] data_phasor;
     logic [63:0] data_word;
-    logic [31:0] data_smoothed;
-    logic [31:0] data_value;
+    logic [63:0] smooth_word;
+    logic [31:0] served_pick;
+    logic [31:0] turned_pick;
+    logic        smooth_valid;
+    logic        smooth_zero;
+    logic [1:0]  smooth_tag;
+    logic        smooth_last;
+    logic [31:0] smooth_phasor;
+    logic [31:0] smooth_value;
     logic        operand_zero;
     logic [1:0]  operand_tag;
     logic        operand_last;
@@ -145,8 +154,8 @@ module tap_extrapolator (
     logic [31:0] fifo_data [FIFO_DEPTH];
     logic        fifo_last [FIFO_DEPTH];
     logic [1:0]  fifo_tag [FIFO_DEPTH];
-    logic [1:0]  fifo_write_pointer;
-    logic [1:0]  fifo_read_pointer;
+    logic [2:0]  fifo_write_pointer;
+    logic [2:0]  fifo_read_pointer;
     logic [2:0]  fifo_count;
     logic        fifo_push;
     logic        fifo_pop;
@@ -163,8 +172,18 @@ module tap_extrapolator (
     logic [3:0]  send_step;
     logic signed [10:0] multiplier;
     logic [10:0] multiplier_bits;
-    logic [31:0] product;
     logic [31:0] ramp_value;
+    logic [31:0] addend;
+    logic [31:0] partial_sum;
+    logic [31:0] partial_carry;
+    logic [31:0] shifted_sum;
+    logic [31:0] shifted_carry;
+    logic [16:0] low_sum;
+    logic        low_carry;
+    logic [15:0] high_sum;
+    logic [15:0] ramp_phase;
+    logic [1:0]  next_cell;
+    logic [31:0] offset_term;
     logic        cordic_in_valid;
     logic        cordic_accept;
     logic        cordic_busy;
@@ -303,26 +322,33 @@ module tap_extrapolator (
 
     // Word read and phasor lookup
 
+    assign issue_entry = 24'(32'd1 << {head_cell, head_segment});
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
             data_valid <= 1'b0;
+            smooth_valid <= 1'b0;
             operand_valid <= 1'b0;
             product_valid <= 1'b0;
         end else begin
             read_valid <= issue;
             data_valid <= read_valid;
-            operand_valid <= data_valid;
+            smooth_valid <= data_valid;
+            operand_valid <= smooth_valid;
             product_valid <= operand_valid;
         end
     end
 
+    // The phasor entry is kept one-hot, split by bank, so the table read is a
+    // plain AND-OR tree and the entry decode stays in the issue cycle.
     always_ff @(posedge clk) begin
         if (issue) begin
             read_zero <= head_zero;
             read_rewritten <= issue_rewritten;
             read_word_antenna <= head_antenna;
-            read_entry <= {head_cell, head_segment};
+            read_select_served <= (head_zero || issue_rewritten) ? 24'd0 : issue_entry;
+            read_select_turned <= (!head_zero && issue_rewritten) ? issue_entry : 24'd0;
             read_shift <= head_shift;
             read_tag <= head_tag;
             read_last <= (read_index == 2'd3);
@@ -335,20 +361,20 @@ module tap_extrapolator (
             data_shift <= read_shift;
             data_tag <= read_tag;
             data_last <= read_last;
-        end
-
-        if (read_valid && read_zero) begin
-            data_phasor <= 32'd0;
-        end else if (read_valid && read_rewritten) begin
-            data_phasor <= bank_turned[read_entry];
-        end else if (read_valid) begin
-            data_phasor <= bank_served[read_entry];
+            data_phasor <= served_pick | turned_pick;
         end
 
         if (data_valid) begin
-            operand_zero <= data_zero;
-            operand_tag <= data_tag;
-            operand_last <= data_last;
+            smooth_zero <= data_zero;
+            smooth_tag <= data_tag;
+            smooth_last <= data_last;
+            smooth_phasor <= data_phasor;
+        end
+
+        if (smooth_valid) begin
+            operand_zero <= smooth_zero;
+            operand_tag <= smooth_tag;
+            operand_last <= smooth_last;
         end
 
         if (operand_valid) begin
@@ -358,17 +384,28 @@ module tap_extrapolator (
         end
     end
 
-    // Smoothing
+    always_comb begin
+        served_pick = 32'd0;
+        turned_pick = 32'd0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            served_pick = served_pick | (bank_served[entry] & {32{read_select_served[entry]}});
+            turned_pick = turned_pick | (bank_turned[entry] & {32{read_select_turned[entry]}});
+        end
+    end
+
+    // Smoothing. A rewritten word already holds its turned tap in the upper
+    // half, so we smooth {t, t}, which gives t for every shift.
 
     assign data_word = data_antenna ? read_data_ant1 : read_data_ant0;
+    assign smooth_word = data_rewritten ? {data_word[63:32], data_word[63:32]} : data_word;
 
     tap_smooth u_smooth (
-        .word     (data_word),
+        .clk      (clk),
+        .enable   (data_valid),
+        .word     (smooth_word),
         .shift    (data_shift),
-        .smoothed (data_smoothed)
+        .smoothed (smooth_value)
     );
-
-    assign data_value = data_rewritten ? data_word[63:32] : data_smoothed;
 
     // Rotation, shared with the tap-history writer
 
@@ -378,9 +415,9 @@ module tap_extrapolator (
             rotator_in_value = rotate_value;
             rotator_in_phasor = turn_phasor[rotate_cell];
         end else begin
-            rotator_in_valid = data_valid && !data_zero;
-            rotator_in_value = data_value;
-            rotator_in_phasor = data_phasor;
+            rotator_in_valid = smooth_valid && !smooth_zero;
+            rotator_in_value = smooth_value;
+            rotator_in_phasor = smooth_phasor;
         end
     end
 
@@ -436,16 +473,20 @@ module tap_extrapolator (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fifo_write_pointer <= 2'd0;
-            fifo_read_pointer <= 2'd0;
+            fifo_write_pointer <= 3'd0;
+            fifo_read_pointer <= 3'd0;
             fifo_count <= 3'd0;
         end else begin
-            if (fifo_push) begin
-                fifo_write_pointer <= fifo_write_pointer + 2'd1;
+            if (fifo_push && fifo_write_pointer == 3'(FIFO_DEPTH - 1)) begin
+                fifo_write_pointer <= 3'd0;
+            end else if (fifo_push) begin
+                fifo_write_pointer <= fifo_write_pointer + 3'd1;
             end
 
-            if (fifo_pop) begin
-                fifo_read_pointer <= fifo_read_pointer + 2'd1;
+            if (fifo_pop && fifo_read_pointer == 3'(FIFO_DEPTH - 1)) begin
+                fifo_read_pointer <= 3'd0;
+            end else if (fifo_pop) begin
+                fifo_read_pointer <= fifo_read_pointer + 3'd1;
             end
 
             if (fifo_push && !fifo_pop) begin
@@ -458,19 +499,22 @@ module tap_extrapolator (
 
     // Table fill: ramp phases are R * (108 s + 54 - n_c), formed by a
     // shift-and-add multiply over the 11 bits of the chip distance while the
-    // CORDIC works on the phase before.
+    // CORDIC works on the phase before. The product is kept in carry-save
+    // form, the turn is taken off in the last compression, and the sum is
+    // resolved in two 16-bit halves, so no step has a 32-bit carry chain.
+    // Fifteen steps a segment match the CORDIC's rate exactly.
 
-    assign ramp_value = ramp[send_cell];
-    assign cordic_in_valid = (fill_state == FILL_TURNS) || (fill_state == FILL_TABLE && send_step == 4'd11);
+    assign cordic_in_valid = (fill_state == FILL_TURNS) || (fill_state == FILL_TABLE && send_step == 4'd14);
     assign cordic_accept = cordic_in_valid && !cordic_busy;
+    assign cordic_in_phase = (fill_state == FILL_TURNS) ? turn_offset[send_cell] : ramp_phase;
 
-    always_comb begin
-        if (fill_state == FILL_TURNS) begin
-            cordic_in_phase = turn_offset[send_cell];
-        end else begin
-            cordic_in_phase = product[31:16] - turn_offset[send_cell];
-        end
-    end
+    assign addend = multiplier_bits[10] ? ramp_value : 32'd0;
+    assign offset_term = {~turn_offset[send_cell], 16'hffff};
+
+    assign shifted_sum = {partial_sum[30:0], 1'b0};
+    assign shifted_carry = {partial_carry[30:0], 1'b0};
+    assign low_sum = 17'(partial_sum[15:0]) + 17'(partial_carry[15:0]);
+    assign next_cell = send_cell + 2'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -489,7 +533,12 @@ module tap_extrapolator (
             send_step <= 4'd0;
             multiplier <= 11'sd0;
             multiplier_bits <= 11'd0;
-            product <= 32'd0;
+            ramp_value <= 32'd0;
+            partial_sum <= 32'd0;
+            partial_carry <= 32'd0;
+            low_carry <= 1'b0;
+            high_sum <= 16'd0;
+            ramp_phase <= 16'd0;
         end else begin
             case (fill_state)
                 FILL_IDLE: begin
@@ -519,6 +568,7 @@ module tap_extrapolator (
                     send_segment <= 3'd0;
                     send_step <= 4'd0;
                     multiplier <= 11'sd54 - 11'(centre);
+                    ramp_value <= ramp[0];
                     if (fill_turn) begin
                         fill_state <= FILL_TURNS;
                     end else begin
@@ -537,12 +587,29 @@ module tap_extrapolator (
 
                 FILL_TABLE: begin
                     if (send_step == 4'd0) begin
-                        product <= multiplier[10] ? -ramp_value : 32'd0;
+                        partial_sum <= multiplier[10] ? ~ramp_value : 32'd0;
+                        partial_carry <= {31'd0, multiplier[10]};
                         multiplier_bits <= {multiplier[9:0], 1'b0};
                         send_step <= send_step + 4'd1;
-                    end else if (send_step != 4'd11) begin
-                        product <= {product[30:0], 1'b0} + (multiplier_bits[10] ? ramp_value : 32'd0);
+                    end else if (send_step <= 4'd10) begin
+                        partial_sum <= shifted_sum ^ shifted_carry ^ addend;
+                        partial_carry <= {(shifted_sum[30:0] & shifted_carry[30:0])
+                                        | (shifted_sum[30:0] & addend[30:0])
+                                        | (shifted_carry[30:0] & addend[30:0]), 1'b0};
                         multiplier_bits <= {multiplier_bits[9:0], 1'b0};
+                        send_step <= send_step + 4'd1;
+                    end else if (send_step == 4'd11) begin
+                        partial_sum <= partial_sum ^ partial_carry ^ offset_term;
+                        partial_carry <= {(partial_sum[30:0] & partial_carry[30:0])
+                                        | (partial_sum[30:0] & offset_term[30:0])
+                                        | (partial_carry[30:0] & offset_term[30:0]), 1'b1};
+                        send_step <= send_step + 4'd1;
+                    end else if (send_step == 4'd12) begin
+                        low_carry <= low_sum[16];
+                        high_sum <= partial_sum[31:16] + partial_carry[31:16];
+                        send_step <= send_step + 4'd1;
+                    end else if (send_step == 4'd13) begin
+                        ramp_phase <= high_sum + 16'(low_carry);
                         send_step <= send_step + 4'd1;
                     end else if (cordic_accept) begin
                         send_step <= 4'd0;
@@ -553,7 +620,8 @@ module tap_extrapolator (
                             if (send_cell == 2'd2) begin
                                 fill_state <= FILL_DRAIN;
                             end else begin
-                                send_cell <= send_cell + 2'd1;
+                                send_cell <= next_cell;
+                                ramp_value <= ramp[next_cell];
                             end
                         end else begin
                             send_segment <= send_segment + 3'd1;

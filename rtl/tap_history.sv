@@ -4,7 +4,8 @@
 // an eight-entry queue, and the writer reads, smooths, turns and writes back
 // one word at a time. The port serves one access a cycle, the extrapolator
 // first unless the writer's queue is half full, pass 2 is draining, or a
-// pass-1 read has waited four cycles.
+// pass-1 read has waited four cycles. Our own access is chosen a cycle ahead
+// and held in registers, so the macro inputs see at most one mux.
 
 module tap_history (
     input  logic        clk,
@@ -62,11 +63,12 @@ module tap_history (
     localparam logic [1:0] MODE_NORMAL = 2'd0;
     localparam logic [1:0] MODE_RESTART = 2'd1;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         INPUT_IDLE,
         INPUT_READ,
         INPUT_WAIT,
-        INPUT_SMOOTH
+        INPUT_SMOOTH,
+        INPUT_SUM
     } input_state_t;
 
     typedef enum logic [2:0] {
@@ -74,27 +76,32 @@ module tap_history (
         WRITER_READ,
         WRITER_WAIT,
         WRITER_SMOOTH,
+        WRITER_SUM,
         WRITER_ROTATE,
         WRITER_TURNED,
         WRITER_WRITE
     } writer_state_t;
 
     input_state_t  input_state;
+    input_state_t  input_state_next;
     writer_state_t writer_state;
+    writer_state_t writer_state_next;
 
     logic [8:0]  served_shift;
 
     logic [3:0]  turn_enable_table;
     logic [7:0]  mode_table;
     logic [11:0] shift_table;
-    logic [2:0]  head_cell_bit;
+    logic [2:0]  writer_cell_bit;
 
     logic        input_accept;
+    logic        est_valid_next;
     logic        record_turn_enabled;
     logic [1:0]  record_mode;
     logic [1:0]  last_cell;
     logic        record_pass_last;
     logic [2:0]  wait_count;
+    logic [2:0]  wait_count_next;
 
     logic [1:0]  queue_mode [QUEUE_DEPTH];
     logic [1:0]  queue_cell [QUEUE_DEPTH];
@@ -104,9 +111,11 @@ module tap_history (
     logic [2:0]  queue_write_pointer;
     logic [2:0]  queue_read_pointer;
     logic [3:0]  queue_count;
+    logic [3:0]  queue_count_next;
     logic        queue_push;
     logic        queue_pop;
     logic        draining;
+    logic        draining_next;
 
     logic [1:0]  head_mode;
     logic [1:0]  head_cell;
@@ -115,12 +124,28 @@ module tap_history (
     logic [31:0] head_value;
     logic [63:0] write_data;
 
-    logic        writer_wants;
-    logic        writer_forced;
-    logic        pass_one_wants;
-    logic        pass_one_forced;
+    logic        writer_antenna;
+    logic [8:0]  writer_address;
+    logic        writer_antenna_next;
+    logic [8:0]  writer_address_next;
+    logic        record_antenna_next;
+    logic [8:0]  record_address_next;
+
+    logic        writer_wants_next;
+    logic        pass_one_wants_next;
+    logic        writer_first_next;
+    logic        pass_one_first_next;
+    logic        local_writer_next;
+    logic        local_wants;
+    logic        local_first;
+    logic        local_writer;
+    logic        local_write;
+    logic        local_antenna;
+    logic [8:0]  local_address;
+    logic        local_grant;
     logic        writer_grant;
     logic        pass_one_grant;
+
     logic        access_write;
     logic        access_antenna;
     logic [8:0]  access_address;
@@ -137,6 +162,7 @@ module tap_history (
     logic [2:0]  smooth_shift;
     logic [2:0]  writer_shift;
     logic [2:0]  record_shift;
+    logic        smooth_enable;
     logic [63:0] smooth_word;
     logic [31:0] smoothed;
 
@@ -175,36 +201,62 @@ module tap_history (
     end
 
     assign record_pass_last = tap_cell_last && (tap_cell == last_cell);
-    assign tap_ready = (input_state == INPUT_IDLE) && !est_valid && (queue_count != 4'(QUEUE_DEPTH));
     assign input_accept = tap_valid & tap_ready;
     assign queue_push = input_accept & pass_two;
 
+    always_comb begin
+        input_state_next = input_state;
+        wait_count_next = wait_count;
+
+        case (input_state)
+            INPUT_IDLE: begin
+                if (input_accept && !pass_two && record_turn_enabled) begin
+                    input_state_next = INPUT_READ;
+                end
+                wait_count_next = 3'd0;
+            end
+            INPUT_READ: begin
+                if (pass_one_grant) begin
+                    input_state_next = INPUT_WAIT;
+                end else begin
+                    wait_count_next = wait_count + 3'd1;
+                end
+            end
+            INPUT_WAIT: begin
+                input_state_next = INPUT_SMOOTH;
+            end
+            INPUT_SMOOTH: begin
+                input_state_next = INPUT_SUM;
+            end
+            default: begin
+                input_state_next = INPUT_IDLE;
+            end
+        endcase
+    end
+
+    always_comb begin
+        if (input_accept && (pass_two || !record_turn_enabled)) begin
+            est_valid_next = 1'b1;
+        end else if (input_state == INPUT_SUM) begin
+            est_valid_next = 1'b1;
+        end else if (est_ready) begin
+            est_valid_next = 1'b0;
+        end else begin
+            est_valid_next = est_valid;
+        end
+    end
+
+    // tap_ready is formed from the next state, so the queue's write enables
+    // start at a register.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_state <= INPUT_IDLE;
             wait_count <= 3'd0;
+            tap_ready <= 1'b1;
         end else begin
-            case (input_state)
-                INPUT_IDLE: begin
-                    if (input_accept && !pass_two && record_turn_enabled) begin
-                        input_state <= INPUT_READ;
-                    end
-                    wait_count <= 3'd0;
-                end
-                INPUT_READ: begin
-                    if (pass_one_grant) begin
-                        input_state <= INPUT_WAIT;
-                    end else begin
-                        wait_count <= wait_count + 3'd1;
-                    end
-                end
-                INPUT_WAIT: begin
-                    input_state <= INPUT_SMOOTH;
-                end
-                default: begin
-                    input_state <= INPUT_IDLE;
-                end
-            endcase
+            input_state <= input_state_next;
+            wait_count <= wait_count_next;
+            tap_ready <= (input_state_next == INPUT_IDLE) && !est_valid_next && (queue_count_next != 4'(QUEUE_DEPTH));
         end
     end
 
@@ -225,13 +277,7 @@ module tap_history (
                 est_cell_last <= tap_cell_last;
             end
 
-            if (input_accept && (pass_two || !record_turn_enabled)) begin
-                est_valid <= 1'b1;
-            end else if (input_state == INPUT_SMOOTH) begin
-                est_valid <= 1'b1;
-            end else if (est_ready) begin
-                est_valid <= 1'b0;
-            end
+            est_valid <= est_valid_next;
         end
     end
 
@@ -244,7 +290,7 @@ module tap_history (
 
         if (input_accept) begin
             est_smoothed <= 32'd0;
-        end else if (input_state == INPUT_SMOOTH) begin
+        end else if (input_state == INPUT_SUM) begin
             est_smoothed <= smoothed;
         end
     end
@@ -267,6 +313,22 @@ module tap_history (
         end
     end
 
+    always_comb begin
+        queue_count_next = queue_count;
+        if (queue_push && !queue_pop) begin
+            queue_count_next = queue_count + 4'd1;
+        end else if (queue_pop && !queue_push) begin
+            queue_count_next = queue_count - 4'd1;
+        end
+
+        draining_next = draining;
+        if (queue_push && record_pass_last) begin
+            draining_next = 1'b1;
+        end else if (queue_count == 4'd0) begin
+            draining_next = 1'b0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write_pointer <= 3'd0;
@@ -282,63 +344,63 @@ module tap_history (
                 queue_read_pointer <= queue_read_pointer + 3'd1;
             end
 
-            if (queue_push && !queue_pop) begin
-                queue_count <= queue_count + 4'd1;
-            end else if (queue_pop && !queue_push) begin
-                queue_count <= queue_count - 4'd1;
-            end
-
-            if (queue_push && record_pass_last) begin
-                draining <= 1'b1;
-            end else if (queue_count == 4'd0) begin
-                draining <= 1'b0;
-            end
+            queue_count <= queue_count_next;
+            draining <= draining_next;
         end
     end
 
     // Writer
 
+    always_comb begin
+        writer_state_next = writer_state;
+
+        case (writer_state)
+            WRITER_IDLE: begin
+                if (queue_count != 4'd0) begin
+                    if (head_mode == MODE_NORMAL || head_mode == MODE_RESTART) begin
+                        writer_state_next = WRITER_READ;
+                    end else begin
+                        writer_state_next = WRITER_WRITE;
+                    end
+                end
+            end
+            WRITER_READ: begin
+                if (writer_grant) begin
+                    writer_state_next = WRITER_WAIT;
+                end
+            end
+            WRITER_WAIT: begin
+                writer_state_next = WRITER_SMOOTH;
+            end
+            WRITER_SMOOTH: begin
+                writer_state_next = WRITER_SUM;
+            end
+            WRITER_SUM: begin
+                if (head_mode == MODE_NORMAL) begin
+                    writer_state_next = WRITER_ROTATE;
+                end else begin
+                    writer_state_next = WRITER_WRITE;
+                end
+            end
+            WRITER_ROTATE: begin
+                writer_state_next = WRITER_TURNED;
+            end
+            WRITER_TURNED: begin
+                writer_state_next = WRITER_WRITE;
+            end
+            default: begin
+                if (writer_grant) begin
+                    writer_state_next = WRITER_IDLE;
+                end
+            end
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             writer_state <= WRITER_IDLE;
         end else begin
-            case (writer_state)
-                WRITER_IDLE: begin
-                    if (queue_count != 4'd0) begin
-                        if (head_mode == MODE_NORMAL || head_mode == MODE_RESTART) begin
-                            writer_state <= WRITER_READ;
-                        end else begin
-                            writer_state <= WRITER_WRITE;
-                        end
-                    end
-                end
-                WRITER_READ: begin
-                    if (writer_grant) begin
-                        writer_state <= WRITER_WAIT;
-                    end
-                end
-                WRITER_WAIT: begin
-                    writer_state <= WRITER_SMOOTH;
-                end
-                WRITER_SMOOTH: begin
-                    if (head_mode == MODE_NORMAL) begin
-                        writer_state <= WRITER_ROTATE;
-                    end else begin
-                        writer_state <= WRITER_WRITE;
-                    end
-                end
-                WRITER_ROTATE: begin
-                    writer_state <= WRITER_TURNED;
-                end
-                WRITER_TURNED: begin
-                    writer_state <= WRITER_WRITE;
-                end
-                default: begin
-                    if (writer_grant) begin
-                        writer_state <= WRITER_IDLE;
-                    end
-                end
-            endcase
+            writer_state <= writer_state_next;
         end
     end
 
@@ -347,7 +409,7 @@ module tap_history (
             WRITER_IDLE: begin
                 write_data <= {head_value, head_value};
             end
-            WRITER_SMOOTH: begin
+            WRITER_SUM: begin
                 write_data <= {smoothed, head_value};
             end
             WRITER_TURNED: begin
@@ -360,54 +422,62 @@ module tap_history (
 
     assign queue_pop = writer_grant && (writer_state == WRITER_WRITE);
 
-    // The writer borrows the extrapolator's rotator two cycles after its
-    // read. It holds the port in the read cycle, so no answer can be using
-    // the rotator then.
-    assign rotate_valid = (writer_state == WRITER_SMOOTH) && (head_mode == MODE_NORMAL);
+    // The writer borrows the extrapolator's rotator three cycles after its
+    // read, as an answer does. It holds the port in the read cycle, so no
+    // answer can be using the rotator then.
+    assign rotate_valid = (writer_state == WRITER_SUM) && (head_mode == MODE_NORMAL);
     assign rotate_cell = head_cell;
     assign rotate_value = smoothed;
 
-    // Port arbitration
+    // Port arbitration. Our own access for the next cycle is picked from the
+    // next states by the same priorities, so only the extrapolator's request
+    // is left to the cycle itself.
 
-    assign writer_wants = (writer_state == WRITER_READ) || (writer_state == WRITER_WRITE);
-    assign writer_forced = (queue_count >= 4'(QUEUE_DEPTH / 2)) || draining;
-    assign pass_one_wants = (input_state == INPUT_READ);
-    assign pass_one_forced = pass_one_wants && (wait_count == 3'd4);
+    assign writer_antenna_next = (writer_state == WRITER_IDLE) ? head_antenna : writer_antenna;
+    assign writer_address_next = (writer_state == WRITER_IDLE) ? {head_cell, head_index} : writer_address;
+    assign record_antenna_next = input_accept ? tap_antenna : est_antenna;
+    assign record_address_next = input_accept ? {tap_cell, tap_index} : {est_cell, est_index};
 
-    always_comb begin
-        writer_grant = 1'b0;
-        pass_one_grant = 1'b0;
-        read_grant = 1'b0;
+    assign writer_wants_next = (writer_state_next == WRITER_READ) || (writer_state_next == WRITER_WRITE);
+    assign pass_one_wants_next = (input_state_next == INPUT_READ);
+    assign writer_first_next = writer_wants_next && ((queue_count_next >= 4'(QUEUE_DEPTH / 2)) || draining_next);
+    assign pass_one_first_next = pass_one_wants_next && (wait_count_next == 3'd4);
+    assign local_writer_next = writer_first_next || !pass_one_wants_next;
 
-        if (writer_wants && writer_forced) begin
-            writer_grant = 1'b1;
-        end else if (pass_one_forced) begin
-            pass_one_grant = 1'b1;
-        end else if (read_request) begin
-            read_grant = 1'b1;
-        end else if (pass_one_wants) begin
-            pass_one_grant = 1'b1;
-        end else if (writer_wants) begin
-            writer_grant = 1'b1;
-        end
-    end
-
-    always_comb begin
-        if (writer_grant) begin
-            access_antenna = head_antenna;
-            access_address = {head_cell, head_index};
-        end else if (pass_one_grant) begin
-            access_antenna = est_antenna;
-            access_address = {est_cell, est_index};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            writer_antenna <= 1'b0;
+            writer_address <= 9'd0;
+            local_wants <= 1'b0;
+            local_first <= 1'b0;
+            local_writer <= 1'b0;
+            local_write <= 1'b0;
+            local_antenna <= 1'b0;
+            local_address <= 9'd0;
         end else begin
-            access_antenna = read_antenna;
-            access_address = read_address;
+            writer_antenna <= writer_antenna_next;
+            writer_address <= writer_address_next;
+            local_wants <= writer_wants_next || pass_one_wants_next;
+            local_first <= writer_first_next || pass_one_first_next;
+            local_writer <= local_writer_next;
+            local_write <= local_writer_next && (writer_state_next == WRITER_WRITE);
+            local_antenna <= local_writer_next ? writer_antenna_next : record_antenna_next;
+            local_address <= local_writer_next ? writer_address_next : record_address_next;
         end
     end
 
-    assign access_write = writer_grant && (writer_state == WRITER_WRITE);
-    assign enable_ant0 = (writer_grant || pass_one_grant || read_grant) && !access_antenna;
-    assign enable_ant1 = (writer_grant || pass_one_grant || read_grant) && access_antenna;
+    assign local_grant = local_first || (local_wants && !read_request);
+    assign read_grant = read_request && !local_first;
+    assign writer_grant = local_grant && local_writer;
+    assign pass_one_grant = local_grant && !local_writer;
+
+    // Macro inputs
+
+    assign access_antenna = local_grant ? local_antenna : read_antenna;
+    assign access_address = local_grant ? local_address : read_address;
+    assign access_write = local_grant && local_write;
+    assign enable_ant0 = local_grant ? !local_antenna : (read_request && !read_antenna);
+    assign enable_ant1 = local_grant ? local_antenna : (read_request && read_antenna);
 
     // Macros and capture registers
 
@@ -475,9 +545,12 @@ module tap_history (
         end
     end
 
+    assign smooth_enable = (writer_state == WRITER_SMOOTH) || (input_state == INPUT_SMOOTH);
     assign smooth_word = smooth_antenna ? capture_ant1 : capture_ant0;
 
     tap_smooth u_smooth (
+        .clk      (clk),
+        .enable   (smooth_enable),
         .word     (smooth_word),
         .shift    (smooth_shift),
         .smoothed (smoothed)
@@ -485,7 +558,7 @@ module tap_history (
 
     // Rewrite state for the extrapolator
 
-    assign head_cell_bit = 3'(4'd1 << head_cell);
+    assign writer_cell_bit = 3'(4'd1 << writer_address[8:7]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -498,12 +571,12 @@ module tap_history (
             pointer_ant1 <= 9'd0;
             written_ant0 <= 3'd0;
             written_ant1 <= 3'd0;
-        end else if (access_write && !head_antenna) begin
-            pointer_ant0 <= {head_cell, head_index} + 9'd1;
-            written_ant0 <= written_ant0 | head_cell_bit;
+        end else if (access_write && !writer_antenna) begin
+            pointer_ant0 <= writer_address + 9'd1;
+            written_ant0 <= written_ant0 | writer_cell_bit;
         end else if (access_write) begin
-            pointer_ant1 <= {head_cell, head_index} + 9'd1;
-            written_ant1 <= written_ant1 | head_cell_bit;
+            pointer_ant1 <= writer_address + 9'd1;
+            written_ant1 <= written_ant1 | writer_cell_bit;
         end
     end
 

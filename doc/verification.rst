@@ -1,0 +1,193 @@
+Portlandite-CE verification
+===========================
+
+The top-level testbench ``portlandite_tb`` drives ``portlandite`` through its ports only and checks
+every output against the test cases in ``tests/cases/`` or against a rule of the interface document.
+The cases come from the reference model, so a drained chip, an estimate register or a tap answer is
+compared bit for bit. The bench was written from the specification and the interface document, not
+from the RTL.
+
+How the bench works
+-------------------
+
+``clk`` runs at the period given by ``+period_ns`` and ``axil_clk`` at twice that, with its rising
+edges on every other rising edge of ``clk``. Inputs change on the falling edge of ``clk``. Every port
+is sampled a quarter period before the rising edge, so the bench knows which transfers the next edge
+makes without racing the clock tree of a netlist. Nothing is judged before the first reset has acted.
+
+A case is run the way firmware and the modem would run it. The bench loads the 512 coefficient words,
+writes the settings of burst 0 and sends the burst at one chip a cycle. The settings of burst b are
+written once burst b-1 is seen processing (STATUS.PROCESSING with BURST_COUNT at b-1). Each write is
+checked for OKAY or for the SLVERR that the case expects, and read back. A poller reads BURST_COUNT
+and STATUS over AXI4-Lite. At every commit it reads the twelve estimate registers and BURST_COUNT and
+compares them with the case, checks STATUS.TAG and SERVED, and clears IRQ_STATUS.COMMIT while watching
+``irq``.
+
+A joint-detector model issues the case's requests for generation b once burst b has committed. The
+first pass goes one request at a time on an idle answer port with ``tap_ready`` high, and we read
+CONTENDED_COUNT before and after each request. An uncontended request must show its first beat no
+more than 8 cycles after the request handshake. After that the model keeps asking for generation b
+until the next commit, so answers also meet pass 2 of the next burst. Each tap may match either form
+in the case (word not yet rewritten, or rewritten). The generation of an answer is taken from its
+tag, which must be that of the generation served at the request handshake or of the next one. All
+four taps must then match that one generation. Requests for cell 3 and for cells that the burst had
+disabled are added, and must answer zero taps. A request answered from generation g is checked
+afterwards against the polls: it must not have been taken before a BURST_COUNT read that still showed
+burst g uncommitted.
+
+The drain side checks every chip of every burst, ``drt_tag`` (burst number modulo 4) and ``drt_last``.
+Protocol checks run all the time:
+
+- ``drt_valid`` and ``tap_valid`` are held, with a stable payload, until the transfer
+- ``tap_last`` is on the fourth beat exactly, and no beat comes without an open request
+- ``smp_ready`` never falls inside a burst, is high at the start of a burst while a buffer is free,
+  and is low while both buffers wait to drain
+- AWREADY equals WREADY, AW and W are taken in the same cycle, and a write or read response comes
+  only for an access that was taken and stays stable while stalled
+- ready and valid outputs are never unknown after reset (this can only fail in a four-state
+  simulator)
+
+A run ends with ``BENCH PASS`` only when every check passed and the counted items are complete: every
+chip of every burst drained, every estimate read and every listed request answered from its own
+generation at least once. Every run has a watchdog.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Review finding
+   * - ``workload``
+     - Case ``workload``, three cells, four bursts. Each burst is sent as soon as the one before has
+       committed, so a burst never waits for another burst's processing. The model issues requests
+       back to back on antenna 0 between commits. Prints ``burst_cycles`` (the longest burst after
+       the first, last input chip to last derotated chip) and ``tap_latency_cycles`` (the longest
+       uncontended first-beat latency). Every burst must finish within the 77,600 cycles of a slot.
+       This run gives the activity for power.
+     - R4, R9
+   * - ``offsets``
+     - Case ``offsets``: drained chips, estimates after every commit and answers, with random back
+       pressure on ``drt_ready`` and ``tap_ready``
+     - R1
+   * - ``smoothing``
+     - Case ``smoothing``, 12 bursts, as above
+     - R2
+   * - ``seeding``
+     - Case ``seeding``, with the enable, the bank switch and the SLVERR of coefficient writes to a
+       bank in use
+     - R3
+   * - ``fullscale``
+     - Case ``fullscale``
+     - R5
+   * - ``fade``
+     - Case ``fade``
+     - fade of the serving cell
+   * - ``reset_core``
+     - Case ``reset_core_a`` until burst 0 drains and burst 1 is in processing with an answer open.
+       A coefficient read is taken while the correlator is busy, then ``rst_n`` alone falls.
+       ``smp_ready``, ``drt_valid``, ``treq_ready`` and ``tap_valid`` must stay low during the reset
+       and the cycle after it, the AXI4-Lite ready outputs low during it, and the read must be
+       answered SLVERR. In the first cycle after the reset a chip (a one-chip burst with
+       ``smp_last``, which must be dropped and counted), a request (zero taps, tag 0) and a read of
+       CTRL (reset value) are offered. All registers are then read at their reset values, and case
+       ``reset_core_b`` runs from the fresh start.
+     - reset of ``clk``'s domain alone
+   * - ``reset_axil``
+     - Case ``basic``. During pass 1 of the last burst a coefficient write to a free bank is taken
+       right after a coefficient read, so it waits for the next free cycle, and ``axil_rst_n`` is
+       pulsed. No response may come for it. A THRESHOLD write in the first cycle after release must
+       be answered OKAY and read back, and the coefficient word must hold its old or its new value.
+       The case itself must still pass, and the whole coefficient memory is read back afterwards. Then
+       AW is offered two ``axil_clk`` cycles ahead of W with ``rst_n`` pulsed between them. The write
+       must be taken whole after the reset and answered OKAY, as must a second write, and both read
+       back.
+     - R6, R7
+   * - ``protocol``
+     - Reset values, IDENT and HWCFG, SLVERR with zero data for unmapped offsets, reserved bits, byte
+       strobes, WINDOW.START above 736, zero answers before any commit. Case ``basic`` with an early
+       ``smp_last`` (100 chips), a late one (884 chips) and a third burst offered while both buffers
+       wait for ``drt_ready``, which is held low for about 40,000 cycles. DROP_COUNT, IRQ_STATUS.FRAMING,
+       IRQ_ENABLE, the W1C clear and ``irq`` are checked at each step. Then ``tap_ready`` is held low for
+       5,000 cycles while requests are offered, and ``treq_ready`` must fall.
+     - R11, framing, back pressure
+   * - ``requests``
+     - Case ``basic`` twice, with a ``rst_n`` pulse between the rounds. In the first round, burst 1 is
+       met by spaced requests with CONTENDED_COUNT read around each (latency 8 or less when
+       uncontended), which covers derotation. Near the commit the requests follow each other on an
+       idle port, and those answered from the new generation must also meet the latency. In the
+       second round, antenna 0 is polled with a request offered every four cycles through all of
+       burst 1, and ``tap_ready`` is held low over the commit so that answers taken before it leave
+       after it and must come whole from the old generation. The commit must come no more than 1,000
+       cycles later than in the first round.
+     - R9, R4
+
+Results on the RTL
+------------------
+
+Every run passes on the RTL (``LANES`` at 3) with the cases of ``tests/cases/``. The seconds are the
+CPU time of one run of the bench built by Verilator 5.046 with its default options on one thread,
+27 s for all ten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - Run
+     - Cycles
+     - Seconds
+     - Figures
+   * - ``workload``
+     - 289,309
+     - 4.5
+     - ``burst_cycles`` 70,439, ``tap_latency_cycles`` 6 (96 uncontended requests)
+   * - ``offsets``
+     - 80,899
+     - 1.2
+     -
+   * - ``smoothing``
+     - 570,829
+     - 9.1
+     -
+   * - ``seeding``
+     - 197,273
+     - 2.9
+     -
+   * - ``fullscale``
+     - 56,793
+     - 0.9
+     -
+   * - ``fade``
+     - 104,997
+     - 2.3
+     -
+   * - ``reset_core``
+     - 89,733
+     - 1.9
+     - one answer open when ``rst_n`` fell
+   * - ``reset_axil``
+     - 63,139
+     - 1.4
+     - the held coefficient write was dropped
+   * - ``protocol``
+     - 69,569
+     - 1.0
+     - one request taken while ``tap_ready`` was low
+   * - ``requests``
+     - 116,219
+     - 1.7
+     - commit 24,173 cycles after the last chip under polling and 24,189 without, one request taken every 9.1 cycles under polling
+
+What the bench leaves out
+-------------------------
+
+The exact cycle of a commit cannot be seen at the ports, so the request "in the first cycle after the
+commit" is approached with requests on an idle port one after the other. In the last run the two on
+either side of the commit were taken 11 cycles apart. A request that the model takes just after a
+commit, for a code that the next generation's list does not hold, has no expected value in the case.
+Its tag and order are checked, and it is counted as an answer outside the case data. A burst cut by
+``rst_n`` while it is still being received is not exercised, because the bench resets while one
+buffer drains and the other is in processing.
