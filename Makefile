@@ -22,7 +22,7 @@ STAGE = $(PYTHON) flow/stage_hash.py --work $(WORK) --orfs "$(ORFS)"
 .PHONY: help
 help:
 	@echo "tests:  ci model-tests cases check-cases bench check-floorplan check-floorplan-fault"
-	@echo "flow:   restricted-views synth floorplan place cts route final ci-flow power-sources"
+	@echo "flow:   restricted-views synth floorplan place cts route final views ci-flow power-sources"
 	@echo "checks: check-banned check-banned-fault"
 	@echo "        (WORK=build folder, VARIANT=flow variant, LANES=lane count for a trial,"
 	@echo "        ORFS_ARGS=further flow settings)"
@@ -164,3 +164,21 @@ check-banned-fault:
 	@grep -q "sg13g2_buf_1 on clock net" $(WORK)/check_banned_fault.log
 	@grep -q "sg13g2_nand4_1 banned" $(WORK)/check_banned_fault.log
 	@echo "check-banned-fault: the check failed as it must"
+
+# ---------------------------------------------------------------------------------------------------------
+# hand-off views from the final database
+# Each corner's Liberty is written in a session of its own, because with several corners loaded the fast
+# view takes the slow corner's clock-to-output and hides hold misses at the chip level.
+
+VIEWS = build/views
+
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+		cp $(RESULTS)/portlandite_$$corner.lib $(VIEWS)/portlandite_$$corner.lib; \
+	done
+	cp $(RESULTS)/portlandite.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
+	cp $(RESULTS)/6_final.spef $(VIEWS)/ 2>/dev/null || echo "views: no SPEF from the final stage"
+	cp flow/constraints/portlandite_func.sdc flow/constraints/portlandite_shift.sdc $(VIEWS)/

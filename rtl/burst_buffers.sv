@@ -1,7 +1,8 @@
 // Ping-pong burst buffers, each a pair of 512x64 macros, one per antenna. A buffer is owned by one side
 // at a time: the input while it fills, the correlator while it is processed and the drain once it is
 // committed. Buffers are used in ring order, so three pointers (fill, start, drain) name the buffer
-// that each side takes next, and read data is captured straight from the macro pins.
+// that each side takes next, and read data is captured straight from the macro pins. The drain word is
+// registered once more after its buffer is selected, so it reaches sample_out a cycle after the capture.
 module burst_buffers (
     input  logic        clk,
     input  logic        rst_n,
@@ -47,7 +48,8 @@ module burst_buffers (
     logic            fill_pointer;
     logic            start_pointer;
     logic            drain_pointer;
-    logic            process_buffer;
+    logic [1:0]      process_select;
+    logic [1:0]      drain_select;
     logic            processing;
 
     logic [1:0]       owned_by_fill;
@@ -68,7 +70,6 @@ module burst_buffers (
     assign processing = (buffer_state[0] == PROCESSING) | (buffer_state[1] == PROCESSING);
     assign fill_available = (buffer_state[fill_pointer] == FREE) | (buffer_state[fill_pointer] == FILLING);
     assign process_ready = (buffer_state[start_pointer] == FULL) & ~processing;
-    assign drain_active = (buffer_state[drain_pointer] == DRAINING);
     assign drain_pending = (buffer_state[0] == COMMITTED) | (buffer_state[0] == DRAINING)
                          | (buffer_state[1] == COMMITTED) | (buffer_state[1] == DRAINING);
 
@@ -77,17 +78,45 @@ module burst_buffers (
             fill_pointer <= 1'b0;
             start_pointer <= 1'b0;
             drain_pointer <= 1'b0;
-            process_buffer <= 1'b0;
         end else begin
             if (fill_complete & fill_available) begin
                 fill_pointer <= ~fill_pointer;
             end
             if (process_start & process_ready) begin
                 start_pointer <= ~start_pointer;
-                process_buffer <= start_pointer;
             end
             if (drain_done & drain_active) begin
                 drain_pointer <= ~drain_pointer;
+            end
+        end
+    end
+
+    // drain_active is the registered form of a DRAINING buffer under drain_pointer, because it
+    // crosses the die to sample_out. It rises with that state and falls with drain_done.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_active <= 1'b0;
+        end else if (drain_done & drain_active) begin
+            drain_active <= 1'b0;
+        end else if (buffer_state[drain_pointer] == COMMITTED) begin
+            drain_active <= 1'b1;
+        end
+    end
+
+    // One-hot read selects
+    // Each bit follows its pointer exactly and gates only the read data of its own buffer, so it can
+    // be placed next to that buffer's capture registers. Every bit has its own next-state logic, so
+    // synthesis keeps it apart from the pointers.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            process_select <= 2'b01;
+            drain_select <= 2'b01;
+        end else begin
+            if (process_start & process_ready) begin
+                process_select <= {start_pointer, ~start_pointer};
+            end
+            if (drain_done & drain_active) begin
+                drain_select <= ~drain_select;
             end
         end
     end
@@ -97,6 +126,8 @@ module burst_buffers (
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 buffer_state[b] <= FREE;
+                owned_by_process[b] <= 1'b0;
+                owned_by_drain[b] <= 1'b0;
             end else begin
                 case (buffer_state[b])
                     FREE: begin
@@ -118,34 +149,40 @@ module burst_buffers (
                     FULL: begin
                         if (process_start & ~processing & (start_pointer == 1'(b))) begin
                             buffer_state[b] <= PROCESSING;
+                            owned_by_process[b] <= 1'b1;
                         end
                     end
                     PROCESSING: begin
                         if (process_commit) begin
                             buffer_state[b] <= COMMITTED;
+                            owned_by_process[b] <= 1'b0;
                         end
                     end
                     COMMITTED: begin
                         if (drain_pointer == 1'(b)) begin
                             buffer_state[b] <= DRAINING;
+                            owned_by_drain[b] <= 1'b1;
                         end
                     end
                     DRAINING: begin
                         if (drain_done) begin
                             buffer_state[b] <= FREE;
+                            owned_by_drain[b] <= 1'b0;
                         end
                     end
                     default: begin
                         buffer_state[b] <= FREE;
+                        owned_by_process[b] <= 1'b0;
+                        owned_by_drain[b] <= 1'b0;
                     end
                 endcase
             end
         end
 
         // Macro port of the owner
+        // The process and drain owners are kept as flags beside the state, so the wide port
+        // selects start at a register.
         assign owned_by_fill[b] = (fill_pointer == 1'(b)) & ((buffer_state[b] == FREE) | (buffer_state[b] == FILLING));
-        assign owned_by_process[b] = (buffer_state[b] == PROCESSING);
-        assign owned_by_drain[b] = (buffer_state[b] == DRAINING);
 
         assign macro_enable_ant0[b] = owned_by_process[b] ? proc_enable_ant0 : ((owned_by_fill[b] & fill_write) | (owned_by_drain[b] & drain_read));
         assign macro_enable_ant1[b] = owned_by_process[b] ? proc_enable_ant1 : ((owned_by_fill[b] & fill_write) | (owned_by_drain[b] & drain_read));
@@ -203,9 +240,13 @@ module burst_buffers (
     end
 
     // Captured word of the owner
-    assign proc_read_data_ant0 = capture_ant0[process_buffer];
-    assign proc_read_data_ant1 = capture_ant1[process_buffer];
-    assign drain_data_ant0 = capture_ant0[drain_pointer];
-    assign drain_data_ant1 = capture_ant1[drain_pointer];
+    assign proc_read_data_ant0 = (capture_ant0[0] & {64{process_select[0]}}) | (capture_ant0[1] & {64{process_select[1]}});
+    assign proc_read_data_ant1 = (capture_ant1[0] & {64{process_select[0]}}) | (capture_ant1[1] & {64{process_select[1]}});
+
+    // Drain word, registered after the select for the way east
+    always_ff @(posedge clk) begin
+        drain_data_ant0 <= (capture_ant0[0] & {64{drain_select[0]}}) | (capture_ant0[1] & {64{drain_select[1]}});
+        drain_data_ant1 <= (capture_ant1[0] & {64{drain_select[0]}}) | (capture_ant1[1] & {64{drain_select[1]}});
+    end
 
 endmodule

@@ -37,9 +37,7 @@ module cmac_lane (
     logic       product_half;
     logic       sum_valid;
     logic       sum_rotate;
-    logic       sum_first;
     logic       sum_last;
-    logic       sum_half;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -50,9 +48,7 @@ module cmac_lane (
             product_half <= 1'b0;
             sum_valid <= 1'b0;
             sum_rotate <= 1'b0;
-            sum_first <= 1'b0;
             sum_last <= 1'b0;
-            sum_half <= 1'b0;
         end else begin
             product_valid <= in_valid;
             product_rotate <= in_rotate;
@@ -61,9 +57,7 @@ module cmac_lane (
             product_half <= in_half;
             sum_valid <= product_valid;
             sum_rotate <= product_rotate;
-            sum_first <= product_first;
             sum_last <= product_last;
-            sum_half <= product_half;
         end
     end
 
@@ -126,48 +120,116 @@ module cmac_lane (
     // cycle behind the lower ones and add the registered carry, so a result
     // is complete one cycle after its last product.
     logic accumulate;
-    logic lower_clk;
     logic upper_accumulate;
-    logic upper_first;
     logic upper_last;
-    logic upper_half;
-    logic upper_clk;
 
     assign accumulate = sum_valid & ~sum_rotate;
 
+    // Half selects
+    // They are decoded a stage early in every lane. Each one includes the
+    // lane's own first flag, so synthesis can't merge the selects of
+    // different lanes into one net that fans out across the correlator.
+    logic keep_lower1;
+    logic keep_lower2;
+    logic write_lower1;
+    logic write_lower2;
+    logic clear_lower1;
+    logic clear_lower2;
+    logic keep_upper1;
+    logic keep_upper2;
+    logic write_upper1;
+    logic write_upper2;
+    logic clear_upper1;
+    logic clear_upper2;
+    logic product_accumulate;
+
+    assign product_accumulate = product_valid & ~product_rotate;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            keep_lower1 <= 1'b0;
+            keep_lower2 <= 1'b0;
+            write_lower1 <= 1'b0;
+            write_lower2 <= 1'b0;
+            clear_lower1 <= 1'b0;
+            clear_lower2 <= 1'b0;
+            keep_upper1 <= 1'b0;
+            keep_upper2 <= 1'b0;
+            write_upper1 <= 1'b0;
+            write_upper2 <= 1'b0;
+            clear_upper1 <= 1'b0;
+            clear_upper2 <= 1'b0;
             upper_accumulate <= 1'b0;
-            upper_first <= 1'b0;
             upper_last <= 1'b0;
-            upper_half <= 1'b0;
         end else begin
+            keep_lower1 <= ~product_first & ~product_half;
+            keep_lower2 <= ~product_first & product_half;
+            write_lower1 <= product_accumulate & (product_first | ~product_half);
+            write_lower2 <= product_accumulate & (product_first | product_half);
+            clear_lower1 <= product_first & product_half;
+            clear_lower2 <= product_first & ~product_half;
+            keep_upper1 <= keep_lower1;
+            keep_upper2 <= keep_lower2;
+            write_upper1 <= write_lower1;
+            write_upper2 <= write_lower2;
+            clear_upper1 <= clear_lower1;
+            clear_upper2 <= clear_lower2;
             upper_accumulate <= accumulate;
-            upper_first <= sum_first;
             upper_last <= sum_last;
-            upper_half <= sum_half;
         end
     end
 
-    clock_gate u_lower_gate (
+    // One gated clock per register group, so that the selects need no
+    // load multiplexer behind the adders.
+    logic carry_clk;
+    logic lower1_clk;
+    logic lower2_clk;
+    logic upper1_clk;
+    logic upper2_clk;
+
+    clock_gate u_carry_gate (
         .clk(clk),
         .enable(accumulate),
         .test_enable(test_mode),
-        .gated_clk(lower_clk)
+        .gated_clk(carry_clk)
     );
 
-    clock_gate u_upper_gate (
+    clock_gate u_lower1_gate (
         .clk(clk),
-        .enable(upper_accumulate),
+        .enable(write_lower1),
         .test_enable(test_mode),
-        .gated_clk(upper_clk)
+        .gated_clk(lower1_clk)
     );
 
-    // Index 0 holds the first window half and index 1 the second.
-    logic [19:0] lower_real [2];
-    logic [19:0] lower_imag [2];
-    logic [19:0] upper_real [2];
-    logic [19:0] upper_imag [2];
+    clock_gate u_lower2_gate (
+        .clk(clk),
+        .enable(write_lower2),
+        .test_enable(test_mode),
+        .gated_clk(lower2_clk)
+    );
+
+    clock_gate u_upper1_gate (
+        .clk(clk),
+        .enable(write_upper1),
+        .test_enable(test_mode),
+        .gated_clk(upper1_clk)
+    );
+
+    clock_gate u_upper2_gate (
+        .clk(clk),
+        .enable(write_upper2),
+        .test_enable(test_mode),
+        .gated_clk(upper2_clk)
+    );
+
+    logic [19:0] lower1_real;
+    logic [19:0] lower1_imag;
+    logic [19:0] lower2_real;
+    logic [19:0] lower2_imag;
+    logic [19:0] upper1_real;
+    logic [19:0] upper1_imag;
+    logic [19:0] upper2_real;
+    logic [19:0] upper2_imag;
 
     // Lower halves
     // One adder pair serves both halves, since a chip belongs to one of them.
@@ -180,23 +242,27 @@ module cmac_lane (
     logic [19:0] upper_addend_real;
     logic [19:0] upper_addend_imag;
 
-    assign lower_base_real = sum_first ? 20'd0 : lower_real[sum_half];
-    assign lower_base_imag = sum_first ? 20'd0 : lower_imag[sum_half];
+    assign lower_base_real = (lower1_real & {20{keep_lower1}}) | (lower2_real & {20{keep_lower2}});
+    assign lower_base_imag = (lower1_imag & {20{keep_lower1}}) | (lower2_imag & {20{keep_lower2}});
     assign lower_total_real = {1'b0, lower_base_real} + {1'b0, sum_real[19:0]};
     assign lower_total_imag = {1'b0, lower_base_imag} + {1'b0, sum_imag[19:0]};
 
-    // A first product clears the other half, so no accumulator needs a reset.
-    always_ff @(posedge lower_clk) begin
-        lower_real[sum_half] <= lower_total_real[19:0];
-        lower_imag[sum_half] <= lower_total_imag[19:0];
-        if (sum_first) begin
-            lower_real[~sum_half] <= '0;
-            lower_imag[~sum_half] <= '0;
-        end
+    always_ff @(posedge carry_clk) begin
         carry_real <= lower_total_real[20];
         carry_imag <= lower_total_imag[20];
         upper_addend_real <= 20'($signed(sum_real[31:20]));
         upper_addend_imag <= 20'($signed(sum_imag[31:20]));
+    end
+
+    // A first product clears the other half, so no accumulator needs a reset.
+    always_ff @(posedge lower1_clk) begin
+        lower1_real <= clear_lower1 ? '0 : lower_total_real[19:0];
+        lower1_imag <= clear_lower1 ? '0 : lower_total_imag[19:0];
+    end
+
+    always_ff @(posedge lower2_clk) begin
+        lower2_real <= clear_lower2 ? '0 : lower_total_real[19:0];
+        lower2_imag <= clear_lower2 ? '0 : lower_total_imag[19:0];
     end
 
     // Upper halves
@@ -205,18 +271,19 @@ module cmac_lane (
     logic [19:0] upper_total_real;
     logic [19:0] upper_total_imag;
 
-    assign upper_base_real = upper_first ? 20'd0 : upper_real[upper_half];
-    assign upper_base_imag = upper_first ? 20'd0 : upper_imag[upper_half];
+    assign upper_base_real = (upper1_real & {20{keep_upper1}}) | (upper2_real & {20{keep_upper2}});
+    assign upper_base_imag = (upper1_imag & {20{keep_upper1}}) | (upper2_imag & {20{keep_upper2}});
     assign upper_total_real = upper_base_real + upper_addend_real + 20'(carry_real);
     assign upper_total_imag = upper_base_imag + upper_addend_imag + 20'(carry_imag);
 
-    always_ff @(posedge upper_clk) begin
-        upper_real[upper_half] <= upper_total_real;
-        upper_imag[upper_half] <= upper_total_imag;
-        if (upper_first) begin
-            upper_real[~upper_half] <= '0;
-            upper_imag[~upper_half] <= '0;
-        end
+    always_ff @(posedge upper1_clk) begin
+        upper1_real <= clear_upper1 ? '0 : upper_total_real;
+        upper1_imag <= clear_upper1 ? '0 : upper_total_imag;
+    end
+
+    always_ff @(posedge upper2_clk) begin
+        upper2_real <= clear_upper2 ? '0 : upper_total_real;
+        upper2_imag <= clear_upper2 ? '0 : upper_total_imag;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -227,8 +294,8 @@ module cmac_lane (
         end
     end
 
-    assign result_half1 = {upper_imag[0], lower_imag[0], upper_real[0], lower_real[0]};
-    assign result_half2 = {upper_imag[1], lower_imag[1], upper_real[1], lower_real[1]};
+    assign result_half1 = {upper1_imag, lower1_imag, upper1_real, lower1_real};
+    assign result_half2 = {upper2_imag, lower2_imag, upper2_real, lower2_real};
 
     // Stage 3: rotated chip
     function automatic logic [15:0] round_saturate(input logic signed [31:0] value);

@@ -1,7 +1,8 @@
 // Complex rotation of one tap by a phasor, rounded and saturated to 16 bits a
 // part. Operands are registered, then their products with the high and low
 // bytes of the phasor, and the result is joined combinationally two cycles
-// after the operands.
+// after the operands. The data registers load every cycle and only the valid
+// bit says whether a result is live, so no enable fans out over them.
 
 module complex_rotate (
     input  logic        clk,
@@ -50,14 +51,12 @@ module complex_rotate (
     end
 
     always_ff @(posedge clk) begin
-        if (in_valid) begin
-            value_i <= in_value[15:0];
-            value_q <= in_value[31:16];
-            cos_high <= in_cos[15:8];
-            cos_low <= {1'b0, in_cos[7:0]};
-            sin_high <= in_sin[15:8];
-            sin_low <= {1'b0, in_sin[7:0]};
-        end
+        value_i <= in_value[15:0];
+        value_q <= in_value[31:16];
+        cos_high <= in_cos[15:8];
+        cos_low <= {1'b0, in_cos[7:0]};
+        sin_high <= in_sin[15:8];
+        sin_low <= {1'b0, in_sin[7:0]};
     end
 
     // Partial products
@@ -71,16 +70,14 @@ module complex_rotate (
     end
 
     always_ff @(posedge clk) begin
-        if (operand_valid) begin
-            product_ic_high <= value_i * cos_high;
-            product_ic_low <= value_i * cos_low;
-            product_qs_high <= value_q * sin_high;
-            product_qs_low <= value_q * sin_low;
-            product_is_high <= value_i * sin_high;
-            product_is_low <= value_i * sin_low;
-            product_qc_high <= value_q * cos_high;
-            product_qc_low <= value_q * cos_low;
-        end
+        product_ic_high <= value_i * cos_high;
+        product_ic_low <= value_i * cos_low;
+        product_qs_high <= value_q * sin_high;
+        product_qs_low <= value_q * sin_low;
+        product_is_high <= value_i * sin_high;
+        product_is_low <= value_i * sin_low;
+        product_qc_high <= value_q * cos_high;
+        product_qc_low <= value_q * cos_low;
     end
 
     // Join, round and saturate. The high partial products carry a weight of

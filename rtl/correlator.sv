@@ -73,13 +73,13 @@ module correlator #(
     localparam int READ_DELAY = 3;
 
     // Derotation schedule, in cycles after the phasor generator is ready.
-    // The phasor of chip n reaches the lanes 16 cycles after its advance, and
+    // The phasor of chip n reaches the lanes 18 cycles after its advance, and
     // a word read issued in cycle d puts its chips at the lanes in d + 4 and
-    // d + 5, so word w is read in cycle 2w + 12. Writes then land on the odd
+    // d + 5, so word w is read in cycle 2w + 14. Writes then land on the odd
     // cycles and reads on the even ones.
     localparam int DEROT_CHIPS = 864;
     localparam int DEROT_WORDS = 432;
-    localparam int DEROT_FIRST_READ = 12;
+    localparam int DEROT_FIRST_READ = 14;
 
     // Settings of the pass
     logic [2:0] enable_mask;
@@ -142,13 +142,23 @@ module correlator #(
     logic        write_request;
     logic        phasor_ready;
     logic        phasor_load;
+    logic        coef_grant;
+    logic        coef_slot;
 
-    assign phasor_load = (state == IDLE) && !pass_start && derot_start;
+    // The phasor generator loads a cycle after the derotation starts, from
+    // its own registers, so the start pulse doesn't reach its adders.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phasor_load <= 1'b0;
+        end else begin
+            phasor_load <= (state == IDLE) && !pass_start && derot_start;
+        end
+    end
 
     assign final_block = (block_base == 7'(LAST_BASE));
     assign block_taps = final_block ? 4'(TAIL_TAPS) : 4'(LANES);
     assign block_wait = (state == BLOCK) && (step == 8'd0) &&
-                        (outstanding + 5'(block_taps) > 5'(CAPACITY));
+                        ((outstanding + 5'(block_taps) > 5'(CAPACITY)) || coef_grant);
     assign block_stream = (state == BLOCK) && !block_wait && (step <= 8'(STREAM_LAST));
     assign output_taken = tap_valid & tap_ready;
 
@@ -216,7 +226,7 @@ module correlator #(
                     derot_count <= '0;
                     derot_read_word <= '0;
                     derot_write_word <= '0;
-                    if (phasor_ready) begin
+                    if (phasor_ready && !phasor_load) begin
                         state <= DEROT_RUN;
                     end
                 end
@@ -294,8 +304,7 @@ module correlator #(
 
     // Coefficient memory
     logic        lane_coef_read;
-    logic        coef_slot;
-    logic        coef_grant;
+    logic        coef_pending;
     logic [2:0]  coef_flight;
     logic        mem_enable;
     logic        mem_write;
@@ -308,8 +317,24 @@ module correlator #(
 
     assign bank = banks[2*current_cell +: 2];
     assign lane_coef_read = block_stream && !step[7];
-    assign coef_slot = (state != BLOCK) || block_wait || (step == 8'(COEF_SLOT));
-    assign coef_grant = coef_request && (coef_flight == 3'd0) && coef_slot;
+
+    // Port grant
+    // The request and the free cycle are both registered, so the grant is
+    // an AND of local flip-flops ahead of the address multiplexer. A free
+    // cycle is any cycle outside blocks, the cycle after the last coefficient
+    // read of a block, and step 0 of a block, which a grant delays by a cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_pending <= 1'b0;
+            coef_slot <= 1'b1;
+        end else begin
+            coef_pending <= coef_request && !coef_done;
+            coef_slot <= (state != BLOCK) || (step == 8'(COEF_SLOT - 1)) ||
+                         (step == 8'(BLOCK_CYCLES - 1)) || block_wait;
+        end
+    end
+
+    assign coef_grant = coef_pending && (coef_flight == 3'd0) && coef_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -397,17 +422,16 @@ module correlator #(
     end
 
     // Chips into the lanes
+    // The lanes take antenna and word half from the stage before.
+    /* verilator lint_off UNUSEDSIGNAL */
     read_tag_t   data_tag;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        derot_mode;
     logic        derot_upper;
     logic        chip_second_half;
-    logic [63:0] selected_word;
-    logic [31:0] selected_chip;
 
     assign data_tag = read_tag[READ_DELAY-1];
     assign derot_mode = (state == DEROT_RUN);
-    assign selected_word = data_tag.antenna ? proc_read_data_ant1 : proc_read_data_ant0;
-    assign selected_chip = data_tag.upper ? selected_word[63:32] : selected_word[31:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -426,17 +450,31 @@ module correlator #(
     end
 
     // Coefficient shift
+    // The shift register only carries the coefficients from lane to lane.
+    // Every lane loads its own operand register from it while the lane is
+    // busy, and the lane's valid flag for the next cycle is that load enable.
+    logic        coef_next [LANES];
     logic        coef_valid [LANES];
     logic        coef_rotate [LANES];
     logic        coef_first [LANES];
     logic        coef_last [LANES];
     logic        coef_final [LANES];
-    logic [31:0] coef_value [LANES];
+    logic [31:0] coef_shift [LANES];
+    logic [31:0] lane_coef [LANES];
     logic        phasor_valid;
     logic [15:0] phasor_cos;
     logic [15:0] phasor_sin;
 
     for (genvar position = 0; position < LANES; position++) begin : g_coef
+        if (position == 0) begin : g_first
+            assign coef_next[position] = derot_mode ? phasor_valid : data_tag.coef;
+        end else if (position == 1) begin : g_second
+            assign coef_next[position] = derot_mode ? phasor_valid :
+                                         coef_valid[position-1] & ~coef_rotate[position-1];
+        end else begin : g_plain
+            assign coef_next[position] = coef_valid[position-1] & ~coef_rotate[position-1];
+        end
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 coef_valid[position] <= 1'b0;
@@ -445,19 +483,19 @@ module correlator #(
                 coef_last[position] <= 1'b0;
                 coef_final[position] <= 1'b0;
             end else if (derot_mode && position < 2) begin
-                coef_valid[position] <= phasor_valid;
+                coef_valid[position] <= coef_next[position];
                 coef_rotate[position] <= 1'b1;
                 coef_first[position] <= 1'b0;
                 coef_last[position] <= 1'b0;
                 coef_final[position] <= 1'b0;
             end else if (position == 0) begin
-                coef_valid[position] <= data_tag.coef;
+                coef_valid[position] <= coef_next[position];
                 coef_rotate[position] <= 1'b0;
                 coef_first[position] <= data_tag.first;
                 coef_last[position] <= data_tag.last;
                 coef_final[position] <= data_tag.final_block;
             end else begin
-                coef_valid[position] <= coef_valid[position-1] & ~coef_rotate[position-1];
+                coef_valid[position] <= coef_next[position];
                 coef_rotate[position] <= 1'b0;
                 coef_first[position] <= coef_first[position-1];
                 coef_last[position] <= coef_last[position-1];
@@ -466,27 +504,43 @@ module correlator #(
         end
 
         always_ff @(posedge clk) begin
-            if (derot_mode && position < 2) begin
-                coef_value[position] <= {phasor_sin, phasor_cos};
-            end else if (position == 0) begin
-                coef_value[position] <= coef_capture;
+            if (position == 0) begin
+                coef_shift[position] <= coef_capture;
             end else begin
-                coef_value[position] <= coef_value[position-1];
+                coef_shift[position] <= coef_shift[position-1];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (coef_next[position]) begin
+                if (derot_mode && position < 2) begin
+                    lane_coef[position] <= {phasor_sin, phasor_cos};
+                end else if (position == 0) begin
+                    lane_coef[position] <= coef_capture;
+                end else begin
+                    lane_coef[position] <= coef_shift[position-1];
+                end
             end
         end
     end
 
     // Phasors for derotation
-    logic [9:0] window_centre;
+    // The offset and the window centre are sampled in every cycle, so the
+    // registered load sees the values of the start cycle.
+    logic [31:0] offset_sample;
+    logic [9:0]  centre_sample;
 
-    assign window_centre = window_start + 10'd64;
+    always_ff @(posedge clk) begin
+        offset_sample <= derot_offset;
+        centre_sample <= window_start + 10'd64;
+    end
 
     phasor_gen u_phasor_gen (
         .clk(clk),
         .rst_n(rst_n),
         .load(phasor_load),
-        .offset(derot_offset),
-        .centre(window_centre),
+        .offset(offset_sample),
+        .centre(centre_sample),
         .ready(phasor_ready),
         .advance(derot_mode && derot_count < 10'(DEROT_CHIPS)),
         .phasor_valid(phasor_valid),
@@ -516,14 +570,52 @@ module correlator #(
         logic [31:0] lane_chip;
 
         // Every lane has its own chip register, placed next to its
-        // multipliers, and lane 1 takes antenna 1 in derotation.
+        // multipliers, and lane 1 takes antenna 1 in derotation. The register
+        // loads only while its lane is busy. This keeps the copies of
+        // different lanes apart in synthesis, which would otherwise merge them.
+        // The chip is picked from the read words by a one-hot select that the
+        // lane decodes a cycle early from the tags.
+        logic       lane_load;
+        logic [3:0] chip_select;
+        logic       rotate_low;
+        logic       rotate_high;
+
+        if (lane < 2) begin : g_rotating_chip
+            assign lane_load = data_tag.derot | derot_upper | (data_tag.chip & coef_next[lane]);
+            assign rotate_low = read_tag[READ_DELAY-2].derot;
+            assign rotate_high = data_tag.derot;
+        end else begin : g_plain_chip
+            assign lane_load = data_tag.chip & coef_next[lane];
+            assign rotate_low = 1'b0;
+            assign rotate_high = 1'b0;
+        end
+
+        // bits: antenna 0 low and high chip, antenna 1 low and high chip
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                chip_select <= '0;
+            end else begin
+                chip_select[0] <= (lane != 1 && rotate_low) ||
+                                  (read_tag[READ_DELAY-2].chip && !read_tag[READ_DELAY-2].antenna &&
+                                   !read_tag[READ_DELAY-2].upper);
+                chip_select[1] <= (lane != 1 && rotate_high) ||
+                                  (read_tag[READ_DELAY-2].chip && !read_tag[READ_DELAY-2].antenna &&
+                                   read_tag[READ_DELAY-2].upper);
+                chip_select[2] <= (lane == 1 && rotate_low) ||
+                                  (read_tag[READ_DELAY-2].chip && read_tag[READ_DELAY-2].antenna &&
+                                   !read_tag[READ_DELAY-2].upper);
+                chip_select[3] <= (lane == 1 && rotate_high) ||
+                                  (read_tag[READ_DELAY-2].chip && read_tag[READ_DELAY-2].antenna &&
+                                   read_tag[READ_DELAY-2].upper);
+            end
+        end
+
         always_ff @(posedge clk) begin
-            if (data_tag.derot) begin
-                lane_chip <= (lane == 1) ? proc_read_data_ant1[31:0] : proc_read_data_ant0[31:0];
-            end else if (derot_upper) begin
-                lane_chip <= (lane == 1) ? proc_read_data_ant1[63:32] : proc_read_data_ant0[63:32];
-            end else if (data_tag.chip) begin
-                lane_chip <= selected_chip;
+            if (lane_load) begin
+                lane_chip <= (proc_read_data_ant0[31:0] & {32{chip_select[0]}}) |
+                             (proc_read_data_ant0[63:32] & {32{chip_select[1]}}) |
+                             (proc_read_data_ant1[31:0] & {32{chip_select[2]}}) |
+                             (proc_read_data_ant1[63:32] & {32{chip_select[3]}});
             end
         end
 
@@ -540,7 +632,7 @@ module correlator #(
             .in_last(coef_last[lane] & emit),
             .in_half(chip_second_half),
             .in_chip(lane_chip),
-            .in_coef(coef_value[lane]),
+            .in_coef(lane_coef[lane]),
             .result_valid(lane_result_valid),
             .result_half1(lane_half1),
             .result_half2(lane_half2),
@@ -687,7 +779,42 @@ module correlator #(
         end
     end
 
-    assign queue_pop = (queue_count != '0) && (!tap_valid || tap_ready);
+    // Queue head
+    // The entry at the read pointer is copied into a head register ahead of
+    // the output register, so the pointer multiplexer and the output adders
+    // are in different cycles.
+    logic        head_valid;
+    logic        head_take;
+    logic [63:0] head;
+    logic [63:0] queue_front;
+
+    assign head_take = head_valid && (!tap_valid || tap_ready);
+    assign queue_pop = (queue_count != '0) && (!head_valid || head_take);
+
+    always_comb begin
+        queue_front = '0;
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+            if (read_pointer == POINTER_BITS'(entry)) begin
+                queue_front = queue_entry[entry];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+        end else if (queue_pop) begin
+            head_valid <= 1'b1;
+        end else if (head_take) begin
+            head_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (queue_pop) begin
+            head <= queue_front;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -718,17 +845,6 @@ module correlator #(
         end
     endfunction
 
-    logic [63:0] head;
-
-    always_comb begin
-        head = '0;
-        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-            if (read_pointer == POINTER_BITS'(entry)) begin
-                head = queue_entry[entry];
-            end
-        end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tap_valid <= 1'b0;
@@ -736,7 +852,7 @@ module correlator #(
             tap_half2 <= '0;
             tap_value <= '0;
         end else begin
-            if (queue_pop) begin
+            if (head_take) begin
                 tap_valid <= 1'b1;
                 tap_half1 <= head[31:0];
                 tap_half2 <= head[63:32];

@@ -505,27 +505,34 @@ module freq_estimator (
             restart_pending <= 3'b111;
         end else begin
             restart_pending <= restart_pending | track_restart_set;
-            if (update && !second_pass) begin
-                significant1[9*closing_cell +: 9] <= count;
-                if (count != 9'd0) begin
-                    angle1[16*closing_cell +: 16] <= frequency_angle;
-                    if (restart_pending[closing_cell]) begin
-                        offset[32*closing_cell +: 32] <= measured;
-                        restart_pending[closing_cell] <= 1'b0;
+
+            // Per-cell writes go through a decode with constant slices. Yosys
+            // lowers a variable-base slice on the left into a select that starts
+            // below bit 0, which Verilator reads wrongly, so cells 1 and 2 would
+            // never update in the netlist.
+            for (int c = 0; c < 3; c++) begin
+                if (update && !second_pass && closing_cell == 2'(c)) begin
+                    significant1[9*c +: 9] <= count;
+                    if (count != 9'd0) begin
+                        angle1[16*c +: 16] <= frequency_angle;
+                        if (restart_pending[c]) begin
+                            offset[32*c +: 32] <= measured;
+                            restart_pending[c] <= 1'b0;
+                        end else begin
+                            offset[32*c +: 32] <= tracked_held + correction;
+                        end
+                    end
+                    if (count != 9'd0 && turn_summed) begin
+                        turn[16*c +: 16] <= turn_angle;
                     end else begin
-                        offset[32*closing_cell +: 32] <= tracked_held + correction;
+                        turn[16*c +: 16] <= '0;
                     end
                 end
-                if (count != 9'd0 && turn_summed) begin
-                    turn[16*closing_cell +: 16] <= turn_angle;
-                end else begin
-                    turn[16*closing_cell +: 16] <= '0;
-                end
-            end
-            if (update && second_pass) begin
-                significant2[9*closing_cell +: 9] <= count;
-                if (count != 9'd0) begin
-                    residual[16*closing_cell +: 16] <= frequency_angle;
+                if (update && second_pass && closing_cell == 2'(c)) begin
+                    significant2[9*c +: 9] <= count;
+                    if (count != 9'd0) begin
+                        residual[16*c +: 16] <= frequency_angle;
+                    end
                 end
             end
         end

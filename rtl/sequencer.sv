@@ -78,11 +78,21 @@ module sequencer (
     localparam logic [1:0] MODE_FIRST = 2'd2;
 
     step_t       step;
+    logic        ready_seen;
     logic        start_now;
+    logic        finish_now;
+    logic        draining;
     logic [1:0]  snapshot_serving;
     logic [8:0]  snapshot_smooth;
     logic [2:0]  snapshot_restart;
     logic [2:0]  has_generation;
+    logic [2:0]  next_enable;
+    logic [2:0]  next_restart;
+    logic [8:0]  next_smooth;
+    logic [9:0]  next_window_start;
+    logic [2:0]  next_generation;
+    logic [5:0]  next_mode;
+    logic [8:0]  next_commit_smooth;
     logic [1:0]  burst_number;
     logic        served;
     logic [1:0]  last_tag;
@@ -100,11 +110,29 @@ module sequencer (
     logic turn_fill_finished;
 
     // Snapshot
-    assign start_now = (step == IDLE) & process_ready;
+    // process_ready is taken through a register, which starts a burst a cycle later. That is safe
+    // because the flag only falls on our own process_start, and we leave IDLE on that same edge.
+    assign start_now = (step == IDLE) & ready_seen;
+    assign finish_now = (step == NEXT_FILL) & next_fill_done;
     assign process_start = start_now;
     assign restart_taken = start_now ? (cell_restart & cell_enable) : 3'b000;
-    assign snapshot_active = (step != IDLE);
-    assign status = {served, last_tag, buffer_draining | output_draining, snapshot_active};
+    assign status = {served, last_tag, draining, snapshot_active};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_seen <= 1'b0;
+            snapshot_active <= 1'b0;
+            draining <= 1'b0;
+        end else begin
+            ready_seen <= process_ready;
+            draining <= buffer_draining | output_draining;
+            if (start_now) begin
+                snapshot_active <= 1'b1;
+            end else if (finish_now) begin
+                snapshot_active <= 1'b0;
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -131,21 +159,42 @@ module sequencer (
     end
 
     // Cell modes of this burst
+    // The modes and the values derived from the snapshot leave from registers. They are computed
+    // from the next snapshot and generation, so they change on the same edges as before.
+    assign next_enable = start_now ? cell_enable : snapshot_enable;
+    assign next_restart = start_now ? (cell_restart & cell_enable) : snapshot_restart;
+    assign next_smooth = start_now ? cell_smooth : snapshot_smooth;
+    assign next_window_start = start_now ? window_start : snapshot_window_start;
+    assign next_generation = finish_now ? snapshot_enable : has_generation;
+
     for (genvar c = 0; c < 3; c++) begin : g_cell
         always_comb begin
-            if (!has_generation[c]) begin
-                pass_two_mode[2*c +: 2] = MODE_FIRST;
-            end else if (snapshot_restart[c]) begin
-                pass_two_mode[2*c +: 2] = MODE_RESTART;
+            if (!next_generation[c]) begin
+                next_mode[2*c +: 2] = MODE_FIRST;
+            end else if (next_restart[c]) begin
+                next_mode[2*c +: 2] = MODE_RESTART;
             end else begin
-                pass_two_mode[2*c +: 2] = MODE_NORMAL;
+                next_mode[2*c +: 2] = MODE_NORMAL;
             end
         end
 
-        assign commit_smooth[3*c +: 3] = (pass_two_mode[2*c +: 2] == MODE_NORMAL) ? snapshot_smooth[3*c +: 3] : 3'd0;
+        assign next_commit_smooth[3*c +: 3] = (next_mode[2*c +: 2] == MODE_NORMAL) ? next_smooth[3*c +: 3] : 3'd0;
     end
 
-    assign turn_enable = snapshot_enable & has_generation & ~snapshot_restart;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_two_mode <= {3{MODE_FIRST}};
+            commit_smooth <= '0;
+            turn_enable <= '0;
+            next_window_centre <= 10'd64;
+        end else begin
+            pass_two_mode <= next_mode;
+            commit_smooth <= next_commit_smooth;
+            turn_enable <= next_enable & next_generation & ~next_restart;
+            next_window_centre <= next_window_start + 10'd64;
+        end
+    end
+
     assign commit_valid = snapshot_enable;
     assign commit_tag = last_tag;
 
@@ -182,7 +231,6 @@ module sequencer (
     // Steps
     assign serving_valid = (snapshot_serving != 2'd3) & snapshot_enable[snapshot_serving];
     assign derot_offset = serving_offset;
-    assign next_window_centre = snapshot_window_start + 10'd64;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -270,7 +318,7 @@ module sequencer (
             burst_number <= '0;
             last_tag <= '0;
             served <= 1'b0;
-        end else if ((step == NEXT_FILL) & next_fill_done) begin
+        end else if (finish_now) begin
             has_generation <= snapshot_enable;
             burst_number <= burst_number + 2'd1;
             last_tag <= burst_number;

@@ -116,13 +116,12 @@ module tap_extrapolator (
     logic        read_last;
     logic        data_valid;
     logic        data_zero;
-    logic        data_rewritten;
-    logic        data_antenna;
+    logic [3:0]  data_low_select;
+    logic [1:0]  data_high_select;
     logic [2:0]  data_shift;
     logic [1:0]  data_tag;
     logic        data_last;
     logic [31:0] data_phasor;
-    logic [63:0] data_word;
     logic [63:0] smooth_word;
     logic [31:0] served_pick;
     logic [31:0] turned_pick;
@@ -138,6 +137,8 @@ module tap_extrapolator (
     logic        product_zero;
     logic [1:0]  product_tag;
     logic        product_last;
+    logic        answer_rotate;
+    logic [31:0] writer_phasor;
     logic        rotator_in_valid;
     logic [31:0] rotator_in_value;
     logic [31:0] rotator_in_phasor;
@@ -173,6 +174,8 @@ module tap_extrapolator (
     logic signed [10:0] multiplier;
     logic [10:0] multiplier_bits;
     logic [31:0] ramp_value;
+    logic        ramp_load;
+    logic [2:0]  ramp_select;
     logic [31:0] addend;
     logic [31:0] partial_sum;
     logic [31:0] partial_carry;
@@ -329,12 +332,14 @@ module tap_extrapolator (
             read_valid <= 1'b0;
             data_valid <= 1'b0;
             smooth_valid <= 1'b0;
+            answer_rotate <= 1'b0;
             operand_valid <= 1'b0;
             product_valid <= 1'b0;
         end else begin
             read_valid <= issue;
             data_valid <= read_valid;
             smooth_valid <= data_valid;
+            answer_rotate <= data_valid && !data_zero;
             operand_valid <= smooth_valid;
             product_valid <= operand_valid;
         end
@@ -356,8 +361,11 @@ module tap_extrapolator (
 
         if (read_valid) begin
             data_zero <= read_zero;
-            data_rewritten <= read_rewritten;
-            data_antenna <= read_word_antenna;
+            data_low_select <= {read_rewritten && read_word_antenna,
+                                read_rewritten && !read_word_antenna,
+                                !read_rewritten && read_word_antenna,
+                                !read_rewritten && !read_word_antenna};
+            data_high_select <= {read_word_antenna, !read_word_antenna};
             data_shift <= read_shift;
             data_tag <= read_tag;
             data_last <= read_last;
@@ -394,10 +402,15 @@ module tap_extrapolator (
     end
 
     // Smoothing. A rewritten word already holds its turned tap in the upper
-    // half, so we smooth {t, t}, which gives t for every shift.
+    // half, so we smooth {t, t}, which gives t for every shift. The antenna
+    // and half are picked by one-hot selects registered with the read.
 
-    assign data_word = data_antenna ? read_data_ant1 : read_data_ant0;
-    assign smooth_word = data_rewritten ? {data_word[63:32], data_word[63:32]} : data_word;
+    assign smooth_word[31:0] = (read_data_ant0[31:0] & {32{data_low_select[0]}})
+                             | (read_data_ant1[31:0] & {32{data_low_select[1]}})
+                             | (read_data_ant0[63:32] & {32{data_low_select[2]}})
+                             | (read_data_ant1[63:32] & {32{data_low_select[3]}});
+    assign smooth_word[63:32] = (read_data_ant0[63:32] & {32{data_high_select[0]}})
+                              | (read_data_ant1[63:32] & {32{data_high_select[1]}});
 
     tap_smooth u_smooth (
         .clk      (clk),
@@ -407,19 +420,18 @@ module tap_extrapolator (
         .smoothed (smooth_value)
     );
 
-    // Rotation, shared with the tap-history writer
+    // Rotation, shared with the tap-history writer. The writer's cell is
+    // held for several cycles before its request, so its turn phasor is
+    // looked up a cycle early. Both selects are registers and never high
+    // together, so the operands are a plain AND-OR of the two sources.
 
-    always_comb begin
-        if (rotate_valid) begin
-            rotator_in_valid = 1'b1;
-            rotator_in_value = rotate_value;
-            rotator_in_phasor = turn_phasor[rotate_cell];
-        end else begin
-            rotator_in_valid = smooth_valid && !smooth_zero;
-            rotator_in_value = smooth_value;
-            rotator_in_phasor = smooth_phasor;
-        end
+    always_ff @(posedge clk) begin
+        writer_phasor <= turn_phasor[rotate_cell];
     end
+
+    assign rotator_in_valid = rotate_valid || answer_rotate;
+    assign rotator_in_value = ({32{rotate_valid}} & rotate_value) | ({32{answer_rotate}} & smooth_value);
+    assign rotator_in_phasor = ({32{rotate_valid}} & writer_phasor) | ({32{answer_rotate}} & smooth_phasor);
 
     complex_rotate u_rotate (
         .clk        (clk),
@@ -533,7 +545,6 @@ module tap_extrapolator (
             send_step <= 4'd0;
             multiplier <= 11'sd0;
             multiplier_bits <= 11'd0;
-            ramp_value <= 32'd0;
             partial_sum <= 32'd0;
             partial_carry <= 32'd0;
             low_carry <= 1'b0;
@@ -568,7 +579,6 @@ module tap_extrapolator (
                     send_segment <= 3'd0;
                     send_step <= 4'd0;
                     multiplier <= 11'sd54 - 11'(centre);
-                    ramp_value <= ramp[0];
                     if (fill_turn) begin
                         fill_state <= FILL_TURNS;
                     end else begin
@@ -621,7 +631,6 @@ module tap_extrapolator (
                                 fill_state <= FILL_DRAIN;
                             end else begin
                                 send_cell <= next_cell;
-                                ramp_value <= ramp[next_cell];
                             end
                         end else begin
                             send_segment <= send_segment + 3'd1;
@@ -640,6 +649,37 @@ module tap_extrapolator (
                     fill_state <= FILL_IDLE;
                 end
             endcase
+        end
+    end
+
+    // The ramp of the next segment is loaded in step 12, after the last
+    // step that reads it, from a registered load and one-hot cell select.
+    // This keeps the CORDIC handshake out of its load path.
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ramp_load <= 1'b0;
+            ramp_select <= 3'd0;
+        end else if (fill_state == FILL_IDLE) begin
+            ramp_load <= turn_fill_start || next_fill_start;
+            ramp_select <= 3'b001;
+        end else begin
+            ramp_load <= (fill_state == FILL_TABLE) && (send_step == 4'd11);
+            if (send_segment != 3'd7) begin
+                ramp_select <= 3'(4'd1 << send_cell);
+            end else begin
+                ramp_select <= 3'(4'd1 << next_cell);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ramp_value <= 32'd0;
+        end else if (ramp_load) begin
+            ramp_value <= (ramp[0] & {32{ramp_select[0]}})
+                        | (ramp[1] & {32{ramp_select[1]}})
+                        | (ramp[2] & {32{ramp_select[2]}});
         end
     end
 

@@ -109,13 +109,21 @@ module tap_history (
     logic [6:0]  queue_index [QUEUE_DEPTH];
     logic [31:0] queue_value [QUEUE_DEPTH];
     logic [2:0]  queue_write_pointer;
-    logic [2:0]  queue_read_pointer;
+    logic [7:0]  queue_next_select;
     logic [3:0]  queue_count;
     logic [3:0]  queue_count_next;
     logic        queue_push;
     logic        queue_pop;
     logic        draining;
     logic        draining_next;
+    logic        head_from_queue;
+    logic        head_from_record;
+
+    logic [1:0]  next_mode;
+    logic [1:0]  next_cell;
+    logic        next_antenna;
+    logic [6:0]  next_index;
+    logic [31:0] next_value;
 
     logic [1:0]  head_mode;
     logic [1:0]  head_cell;
@@ -297,12 +305,6 @@ module tap_history (
 
     // Write queue
 
-    assign head_mode = queue_mode[queue_read_pointer];
-    assign head_cell = queue_cell[queue_read_pointer];
-    assign head_antenna = queue_antenna[queue_read_pointer];
-    assign head_index = queue_index[queue_read_pointer];
-    assign head_value = queue_value[queue_read_pointer];
-
     always_ff @(posedge clk) begin
         if (queue_push) begin
             queue_mode[queue_write_pointer] <= record_mode;
@@ -332,7 +334,7 @@ module tap_history (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write_pointer <= 3'd0;
-            queue_read_pointer <= 3'd0;
+            queue_next_select <= 8'b0000_0010;
             queue_count <= 4'd0;
             draining <= 1'b0;
         end else begin
@@ -341,11 +343,50 @@ module tap_history (
             end
 
             if (queue_pop) begin
-                queue_read_pointer <= queue_read_pointer + 3'd1;
+                queue_next_select <= {queue_next_select[6:0], queue_next_select[7]};
             end
 
             queue_count <= queue_count_next;
             draining <= draining_next;
+        end
+    end
+
+    // Queue head. The head entry is copied into its own registers when it
+    // moves up, so the writer never sees the queue through a pointer mux. The
+    // entry behind the head is picked with a one-hot select that runs one
+    // ahead of the pop.
+
+    always_comb begin
+        next_mode = 2'd0;
+        next_cell = 2'd0;
+        next_antenna = 1'b0;
+        next_index = 7'd0;
+        next_value = 32'd0;
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+            next_mode = next_mode | (queue_mode[entry] & {2{queue_next_select[entry]}});
+            next_cell = next_cell | (queue_cell[entry] & {2{queue_next_select[entry]}});
+            next_antenna = next_antenna | (queue_antenna[entry] & queue_next_select[entry]);
+            next_index = next_index | (queue_index[entry] & {7{queue_next_select[entry]}});
+            next_value = next_value | (queue_value[entry] & {32{queue_next_select[entry]}});
+        end
+    end
+
+    assign head_from_queue = queue_pop && (queue_count >= 4'd2);
+    assign head_from_record = queue_push && ((queue_count == 4'd0) || ((queue_count == 4'd1) && queue_pop));
+
+    always_ff @(posedge clk) begin
+        if (head_from_queue) begin
+            head_mode <= next_mode;
+            head_cell <= next_cell;
+            head_antenna <= next_antenna;
+            head_index <= next_index;
+            head_value <= next_value;
+        end else if (head_from_record) begin
+            head_mode <= record_mode;
+            head_cell <= tap_cell;
+            head_antenna <= tap_antenna;
+            head_index <= tap_index;
+            head_value <= tap_value;
         end
     end
 
@@ -424,8 +465,16 @@ module tap_history (
 
     // The writer borrows the extrapolator's rotator three cycles after its
     // read, as an answer does. It holds the port in the read cycle, so no
-    // answer can be using the rotator then.
-    assign rotate_valid = (writer_state == WRITER_SUM) && (head_mode == MODE_NORMAL);
+    // answer can be using the rotator then. The request is registered, since
+    // it selects the rotator's operands.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotate_valid <= 1'b0;
+        end else begin
+            rotate_valid <= (writer_state == WRITER_SMOOTH) && (head_mode == MODE_NORMAL);
+        end
+    end
+
     assign rotate_cell = head_cell;
     assign rotate_value = smoothed;
 
