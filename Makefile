@@ -49,13 +49,13 @@ bench:
 # floorplan and scan targets on the globally placed database, and the check's own fault
 .PHONY: check-floorplan
 check-floorplan:
-	openroad -python -no_splash -exit flow/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb --ci
+	WORK_HOME=$(abspath $(WORK)) openroad -python -no_splash -exit flow/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb --ci
 
 .PHONY: check-floorplan-fault
 check-floorplan-fault:
 	@cp $(RESULTS)/3_3_place_gp.odb $(WORK)/floorplan_fault.odb
 	openroad -python -no_splash -exit tests/faults/floorplan_fault.py --odb $(WORK)/floorplan_fault.odb --kind macro
-	@if openroad -python -no_splash -exit flow/check_floorplan.py --odb $(WORK)/floorplan_fault.odb --ci \
+	@if WORK_HOME=$(abspath $(WORK)) openroad -python -no_splash -exit flow/check_floorplan.py --odb $(WORK)/floorplan_fault.odb --ci \
 		> $(WORK)/floorplan_fault.log 2>&1; \
 	then echo "check-floorplan-fault: the check passed a macro turned R90"; exit 1; fi
 	@grep -qi "R90" $(WORK)/floorplan_fault.log
@@ -182,3 +182,25 @@ views: final
 	cp $(RESULTS)/portlandite.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
 	cp $(RESULTS)/6_final.spef $(VIEWS)/ 2>/dev/null || echo "views: no SPEF from the final stage"
 	cp flow/constraints/portlandite_func.sdc flow/constraints/portlandite_shift.sdc $(VIEWS)/
+
+# ---------------------------------------------------------------------------------------------------------
+# own checks of targets that sign-off does not measure
+
+SLOW_LIBS = $(WORK)/restricted/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x*_c2_bm_bist_slow_1p08V_125C.lib)
+
+# insertion delay and skew after the tree, against 2.7 ns
+.PHONY: check-clock-insertion
+check-clock-insertion:
+	ODB=$(RESULTS)/$(or $(CLOCK_STAGE),4_cts).odb LIBS="$(SLOW_LIBS)" SDC=flow/constraints/portlandite_func.sdc \
+		openroad -no_splash -exit flow/checks/clock_insertion.tcl
+
+# The database before the tree has ideal clocks, so the check must fail there.
+.PHONY: check-clock-insertion-fault
+check-clock-insertion-fault:
+	@if $(MAKE) --no-print-directory check-clock-insertion CLOCK_STAGE=3_place > $(WORK)/clock_fault.log 2>&1; \
+	then echo "check-clock-insertion-fault: the check passed a database without a clock tree"; exit 1; fi
+	@grep -q "clock insertion: FAIL" $(WORK)/clock_fault.log
+	@echo "check-clock-insertion-fault: the check failed as it must"
+
+-include flow/checks/checks.mk

@@ -303,10 +303,11 @@ def check_pins(block, settings, boxes):
                    "south": abs(box[1] - die[1]) < EDGE_TOLERANCE, "north": abs(box[3] - die[3]) < EDGE_TOLERANCE}
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         inside = True
+        # The pin placer may put a pin's centre exactly on a region's end, so the ends get the edge tolerance.
         if edge == "north":
-            inside = north[0] <= centre[0] <= north[1]
+            inside = north[0] - EDGE_TOLERANCE <= centre[0] <= north[1] + EDGE_TOLERANCE
         elif pattern in stretches:
-            inside = stretches[pattern][0] <= centre[1] <= stretches[pattern][1]
+            inside = stretches[pattern][0] - EDGE_TOLERANCE <= centre[1] <= stretches[pattern][1] + EDGE_TOLERANCE
         if not touches[edge] or not inside:
             misplaced.append(f"{name} at ({centre[0]:.1f}, {centre[1]:.1f})")
         counts[pattern] = counts.get(pattern, 0) + 1
