@@ -1,0 +1,65 @@
+# Scan shift, unknowns after reset and utilization, with their fault cases
+
+CHECKS_DIR ?= $(WORK)/checks
+FLOORPLAN_MK ?= flow/floorplan.mk
+SCAN_NETLIST ?= $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.v 5_route.v 4_cts.v 3_place.v)))
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.json
+UTILIZATION_ODB ?= $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+
+.PHONY: check-scan check-scan-fault check-xprop check-xprop-fault check-utilization check-utilization-fault
+
+# scan shift through all eight chains
+check-scan:
+	@test -n "$(SCAN_NETLIST)" || { echo "check-scan: no placed or routed netlist in $(RESULTS) FAIL"; exit 1; }
+	@$(PYTHON) flow/checks/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--build $(CHECKS_DIR)/scan
+
+# Chain 3 is cut in the middle in one netlist, and two of its flops trade places in the other.
+check-scan-fault:
+	@test -n "$(SCAN_NETLIST)" || { echo "check-scan-fault: no placed or routed netlist in $(RESULTS) FAIL"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@for kind in cut swap; do \
+		$(PYTHON) tests/faults/scan_fault.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --kind $$kind \
+			--out $(CHECKS_DIR)/scan_fault_$$kind.v || exit 1; \
+		if $(PYTHON) flow/checks/scan_shift.py --netlist $(CHECKS_DIR)/scan_fault_$$kind.v \
+			--chains $(SCAN_CHAINS) --build $(CHECKS_DIR)/scan_fault_$$kind > $(CHECKS_DIR)/scan_fault_$$kind.log 2>&1; \
+		then echo "check-scan-fault: the check passed a netlist with chain 3 $$kind FAIL"; exit 1; fi; \
+		grep -q "^chain 3 .* wrong$$" $(CHECKS_DIR)/scan_fault_$$kind.log || \
+			{ echo "check-scan-fault: the check failed without blaming chain 3 ($$kind) FAIL"; exit 1; }; \
+		if grep "^chain [0-24-7] .* wrong$$" $(CHECKS_DIR)/scan_fault_$$kind.log; \
+		then echo "check-scan-fault: the check blamed a sound chain ($$kind) FAIL"; exit 1; fi; \
+	done
+	@grep "^chain 3 " $(CHECKS_DIR)/scan_fault_cut.log $(CHECKS_DIR)/scan_fault_swap.log
+	@echo "check-scan-fault: the check failed on a cut chain and on two swapped flops PASS"
+
+# control outputs known after reset
+check-xprop:
+	@$(PYTHON) flow/checks/xprop.py --root . --build $(CHECKS_DIR)/xprop
+
+check-xprop-fault:
+	@rm -rf $(CHECKS_DIR)/xprop_fault
+	@mkdir -p $(CHECKS_DIR)/xprop_fault/tree
+	@cp -r rtl design.json $(CHECKS_DIR)/xprop_fault/tree/
+	@patch -s -p1 -d $(CHECKS_DIR)/xprop_fault/tree < tests/faults/xprop_no_reset.patch
+	@if $(PYTHON) flow/checks/xprop.py --root $(CHECKS_DIR)/xprop_fault/tree --build $(CHECKS_DIR)/xprop_fault \
+		> $(CHECKS_DIR)/xprop_fault.log 2>&1; \
+	then echo "check-xprop-fault: the check passed a write response without reset FAIL"; exit 1; fi
+	@grep "s_axil_bvalid is x" $(CHECKS_DIR)/xprop_fault.log || \
+		{ echo "check-xprop-fault: the check failed for another reason, see $(CHECKS_DIR)/xprop_fault.log FAIL"; exit 1; }
+	@echo "check-xprop-fault: the check failed on a register without reset PASS"
+
+# standard cells and macros over the core
+check-utilization:
+	@test -n "$(UTILIZATION_ODB)" || { echo "check-utilization: no placed or routed database in $(RESULTS) FAIL"; exit 1; }
+	@timeout 600 openroad -python -no_splash -exit flow/checks/utilization.py --odb $(UTILIZATION_ODB) \
+		--floorplan $(FLOORPLAN_MK) 2>&1 | grep -v -e "^\[WARNING ORD-0039\]" -e "swig/python detected a memory leak"
+
+check-utilization-fault:
+	@test -n "$(UTILIZATION_ODB)" || { echo "check-utilization-fault: no placed or routed database in $(RESULTS) FAIL"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@if timeout 600 openroad -python -no_splash -exit flow/checks/utilization.py --odb $(UTILIZATION_ODB) \
+		--floorplan tests/faults/utilization_target.mk > $(CHECKS_DIR)/utilization_fault.log 2>&1; \
+	then echo "check-utilization-fault: the check passed a target of 0.40 FAIL"; exit 1; fi
+	@grep -q "against the target 0.40 .* FAIL$$" $(CHECKS_DIR)/utilization_fault.log || \
+		{ echo "check-utilization-fault: the check failed for another reason FAIL"; exit 1; }
+	@echo "check-utilization-fault: the check failed on a wrong target PASS"
