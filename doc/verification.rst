@@ -101,10 +101,13 @@ Runs
        right after a coefficient read, so it waits for the next free cycle, and ``axil_rst_n`` is
        pulsed. No response may come for it. A THRESHOLD write in the first cycle after release must
        be answered OKAY and read back, and the coefficient word must hold its old or its new value.
-       The case itself must still pass, and the whole coefficient memory is read back afterwards. Then
-       AW is offered two ``axil_clk`` cycles ahead of W with ``rst_n`` pulsed between them. The write
-       must be taken whole after the reset and answered OKAY, as must a second write, and both read
-       back.
+       The case itself must still pass, and the whole coefficient memory is read back afterwards. The
+       same is then done with ``axil_rst_n`` low over a single ``axil_clk`` edge and a THRESHOLD write
+       offered as it rises. The ready outputs must stay low at the two edges that the synchronizer
+       needs, and the write must then be answered OKAY and read back, although the register bank is
+       still settling the dropped coefficient write when it arrives. Then AW is offered two
+       ``axil_clk`` cycles ahead of W with ``rst_n`` pulsed between them. The write must be taken
+       whole after the reset and answered OKAY, as must a second write, and both read back.
      - R6, R7
    * - ``protocol``
      - Reset values, IDENT and HWCFG, SLVERR with zero data for unmapped offsets, reserved bits, byte
@@ -141,9 +144,9 @@ CPU time of one run of the bench built by Verilator 5.046 with its default optio
      - Seconds
      - Figures
    * - ``workload``
-     - 289,309
+     - 290,650
      - 4.5
-     - ``burst_cycles`` 70,439, ``tap_latency_cycles`` 6 (96 uncontended requests)
+     - ``burst_cycles`` 70,460, ``tap_latency_cycles`` 7 (96 uncontended requests)
    * - ``offsets``
      - 80,899
      - 1.2
@@ -169,7 +172,7 @@ CPU time of one run of the bench built by Verilator 5.046 with its default optio
      - 1.9
      - one answer open when ``rst_n`` fell
    * - ``reset_axil``
-     - 63,139
+     - 65,179
      - 1.4
      - the held coefficient write was dropped
    * - ``protocol``
@@ -180,6 +183,57 @@ CPU time of one run of the bench built by Verilator 5.046 with its default optio
      - 116,219
      - 1.7
      - commit 24,173 cycles after the last chip under polling and 24,189 without, one request taken every 9.1 cycles under polling
+
+Mutants and coverage
+--------------------
+
+All runs together reach 97.6% of the RTL's lines and 96.4% of its branches. Much of what is missed is
+saturation that no legal input reaches and the defaults of complete case statements.
+
+The mutant check cannot replace a survivor by a proof on this design, because Yosys reads the
+unpacked arrays of the RTL (the CORDIC pipelines, the coefficient shift register) as memories that the
+prover cannot model. The survivors below are therefore counted against the bench although no port can
+show them. Each was read against the RTL, and we give the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``reg_bank.sv``, ``settings_load`` stuck at 1
+     - The settings clock gate stays open. Every settings register still loads only on its own write
+       strobe, so only the power changes.
+   * - ``axil_slave.sv``, the ACCEPT_READ match in the logic of ``reg_word_address``
+     - The read address is loaded in IDLE, in the cycle where ARVALID is first seen, instead of at the
+       handshake. AXI4-Lite holds ARADDR stable from ARVALID to the handshake, so both give the same
+       address. Only a master that breaks the protocol could tell them apart.
+   * - ``burst_buffers.sv``, the FREE match of buffer 1 in the logic of ``owned_by_process``
+     - A free buffer always has its process flag low, and the default arm that the mutant falls to
+       writes it low again.
+   * - ``correlator.sv``, a bit of ``coef_shift`` in the copy to the next element
+     - Lane j takes its coefficient from element j-1, so the last element of the shift register feeds
+       nothing. A fault in any other element would corrupt every third tap, which every case shows.
+   * - ``reg_bank.sv``, ``coef_done`` stuck at 1 in the logic of ``reg_read_data``
+     - The read data register is reloaded while the acknowledge is low, and loaded with the right
+       value in the cycle that raises it. The slave takes the data only with the acknowledge.
+   * - ``sequencer.sv``, the RAMPS_HIGH match stuck at 1 in the logic of ``next_ramp``
+     - The upper halves of the ramps are recomputed in every cycle, but from offsets that do not change
+       between that step and the next burst's pass 1. The extrapolator loads the ramps only in between.
+   * - ``tap_extrapolator.sv``, ``fill_turn`` stuck at 1 in ``turn_fill_done``
+     - The done flag of a turn fill also pulses at the end of the fill before the commit. The
+       sequencer clears the flag at the next derotation start, before it waits for it.
+
+An inverted bit 2 of a low partial product in the extrapolator's rotator survives too. It changes the
+sum by 4 before the rounding by 2^15, so only about one answer part in 8,000 differs, and the cases have
+not hit one. A case built to put answers on those rounding edges would catch it. Three other survivors,
+a stuck bit in the y path of the derotation CORDIC, an inverted bit 0 of the derotation write address
+and a skipped NORMALIZE step in the vectoring CORDIC, should as we read the RTL show in the drained
+chips or the estimates of every case, yet every run passes with them. They stay open until they are
+reproduced by hand. In the control draw, a register bank that never notes a late ``coef_done`` during
+its drain would answer SLVERR for a coefficient write that was withdrawn when a new burst took its bank
+but that the correlator had already finished. No run makes the correlator finish a write in that
+window.
 
 What the bench leaves out
 -------------------------

@@ -520,6 +520,29 @@ module portlandite_tb;
     @(negedge clk);
   endtask
 
+  // AW and W handshake only, for a write whose response is never to come
+  task automatic offer_write(input logic [11:0] address, input logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    while (!(address_done && data_done)) begin
+      @(posedge axil_strobe);
+      address_done = address_done || s_axil_awready;
+      data_done = data_done || s_axil_wready;
+      @(negedge clk);
+      if (address_done)
+        s_axil_awvalid = 1'b0;
+      if (data_done)
+        s_axil_wvalid = 1'b0;
+    end
+  endtask
+
   task automatic axi_read_address(input logic [11:0] address);
     int waited;
     waited = 0;
@@ -1612,23 +1635,7 @@ module portlandite_tb;
     registers_checked++;
     if (response != OKAY || data != old_word)
       fail($sformatf("coefficient %0d reads 0x%08h (%0d), expected 0x%08h", index, data, response, old_word));
-    s_axil_awaddr = REG_COEF + 12'(4 * index);
-    s_axil_wdata = new_word;
-    s_axil_wstrb = 4'hF;
-    s_axil_awvalid = 1'b1;
-    s_axil_wvalid = 1'b1;
-    address_done = 1'b0;
-    data_done = 1'b0;
-    while (!(address_done && data_done)) begin
-      @(posedge axil_strobe);
-      address_done = address_done || s_axil_awready;
-      data_done = data_done || s_axil_wready;
-      @(negedge clk);
-      if (address_done)
-        s_axil_awvalid = 1'b0;
-      if (data_done)
-        s_axil_wvalid = 1'b0;
-    end
+    offer_write(REG_COEF + 12'(4 * index), new_word);
     axil_rst_n = 1'b0;
     axil_reset_window = 1'b1;
     repeat (6)
@@ -1660,6 +1667,55 @@ module portlandite_tb;
         $display("the coefficient write held across axil_rst_n had completed");
       shadow_coef[index] = data;
     end
+    axi_release();
+
+    // axil_rst_n low over one edge only, with the next held coefficient write dropped by it and a
+    // THRESHOLD write offered as the input rises. The slave stays in reset until the second edge.
+    index = 128 * bank + 78;
+    old_word = shadow_coef[index];
+    new_word = ~old_word;
+    axi_acquire();
+    axi_read_raw(REG_COEF + 12'(4 * index), data, response);
+    registers_checked++;
+    if (response != OKAY || data != old_word)
+      fail($sformatf("coefficient %0d reads 0x%08h (%0d), expected 0x%08h", index, data, response, old_word));
+    offer_write(REG_COEF + 12'(4 * index), new_word);
+    axil_rst_n = 1'b0;
+    axil_reset_window = 1'b1;
+    @(posedge axil_clk);
+    @(negedge clk);
+    axil_rst_n = 1'b1;
+    s_axil_awaddr = REG_CELL + 12'h024;
+    s_axil_wdata = 32'h0002_4680;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge axil_strobe);
+      protocol_checks++;
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+        fail($sformatf("AXI4-Lite ready high at axil_clk edge %0d after axil_rst_n rose", edge_count));
+    end
+    @(negedge clk);
+    axil_reset_window = 1'b0;
+    axi_write_raw(REG_CELL + 12'h024, 32'h0002_4680, 4'hF, response);
+    registers_checked++;
+    if (response != OKAY)
+      fail($sformatf("write offered as a short axil_rst_n ended answered %0d", response));
+    else
+      void'(shadow_write(REG_CELL + 12'h024, 32'h0002_4680, 4'hF));
+    axi_read_raw(REG_CELL + 12'h024, data, response);
+    registers_checked++;
+    if (response != OKAY || data != shadow_threshold[1])
+      fail($sformatf("THRESHOLD(1) reads 0x%08h (%0d) after a short axil_rst_n, expected 0x%08h", data, response,
+                     shadow_threshold[1]));
+    axi_read_raw(REG_COEF + 12'(4 * index), data, response);
+    registers_checked++;
+    if (response != OKAY || (data != old_word && data != new_word))
+      fail($sformatf("coefficient %0d reads 0x%08h (%0d) after a short axil_rst_n, expected 0x%08h or 0x%08h",
+                     index, data, response, old_word, new_word));
+    else
+      shadow_coef[index] = data;
     axi_release();
 
     while (case_running)

@@ -31,6 +31,8 @@ step() {
 step model-tests python3 -m pytest -q model
 step check-cases make --no-print-directory check-cases
 step check-banned-fault make --no-print-directory check-banned-fault WORK=$WORK
+step check-xprop make --no-print-directory check-xprop WORK=$WORK
+step check-xprop-fault make --no-print-directory check-xprop-fault WORK=$WORK
 
 # sign-off of sources and testbench
 step signoff-function signoff run signoff/portlandite.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function

@@ -9,12 +9,13 @@ foreach lib $::env(LIBS) {
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_sdc $::env(SDC)
+# Clocks are propagated before the wires are estimated, so clock nets take the clock-wire values.
+set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
 # every register clock pin and every macro clock pin, by clock
 set failures 0

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are at the slow corner with the functional
+constraints, from OpenSTA on the run's database with wires estimated from placement (no run has been
+routed yet, so no figure rests on extracted parasitics). Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Trial synthesis, 3 to 5 lanes
+     - 9c7c9ef
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,108,646 to 1,336,179
+     - 01
+   * - Plan outline, four lanes
+     - 9c7c9ef
+     - detailed placement failed (DPL-0036)
+     - -6.87
+     - -2,862
+     - -0.49
+     -
+     -
+     - 1,219,901 (synthesis)
+     - 02
+   * - Measured outline, four lanes
+     - 9c7c9ef
+     - global route
+     -
+     -
+     -
+     - 876
+     -
+     - 1,592,010 (placement)
+     - 02
+   * - r2, measured outline, three lanes
+     - df1d45f
+     - clock tree and repair
+     - -0.455
+     - -68.0
+     - met
+     -
+     -
+     -
+     - 03
