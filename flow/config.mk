@@ -68,7 +68,10 @@ export GPL_TIMING_DRIVEN = 0
 # Liberty limits every net to a fanout of 8, the clock tree included.
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers every 250 um along the trunk. At 100 um the trunk to the far corners of this 2.5 mm die was a
+# string of buf_16 stages of 0.1 ns each and the tree 16 levels deep.
+export CTS_BUF_DISTANCE = 250
+export LAYER_PARASITICS_FILE = $(PORTLANDITE_ROOT)/flow/scripts/parasitics.tcl
 
 # The tree builder balances with dummy loads of sg13g2_inv_1, which is banned on clock nets. Its arguments
 # are therefore written out here, since CTS_ARGS replaces every setting above.

@@ -221,6 +221,7 @@ module freq_estimator (
     logic signed [31:0] product;
     logic [3:0]         product_target;
     logic               product_subtract;
+    logic [31:0]        threshold;
 
     assign right_low = {1'b0, operand_right[7:0]};
     assign right_high = operand_right[15:8];
@@ -234,6 +235,7 @@ module freq_estimator (
 
     // Stage 2: product, with the target sum decoded ahead of the adder
     always_ff @(posedge multiply_clk) begin
+        threshold <= cell_threshold[32*partial_cell +: 32];
         product <= (32'(partial_high) <<< 8) + 32'(partial_low);
         product_target[0] <= (partial_step == 4'd2) || (partial_step == 4'd4);
         product_target[1] <= (partial_step == 4'd3) || (partial_step == 4'd5);
@@ -245,7 +247,6 @@ module freq_estimator (
     // Stage 3: significance, then the sum read
     // P and Q are summed over the significant taps only, so the four
     // products of each sum are added after the tap power has been compared.
-    logic [31:0]        threshold;
     logic [30:0]        power_first;
     logic [31:0]        power;
     logic               significant;
@@ -270,7 +271,6 @@ module freq_estimator (
     logic               upper_carry;
     logic [20:0]        upper_sum;
 
-    assign threshold = cell_threshold[32*product_cell +: 32];
     assign power = {1'b0, power_first} + 32'(product);
     assign add_product = product_valid && significant && (product_target[0] || product_target[1]);
     assign add_turn = product_valid && significant && (product_target[2] || product_target[3]) &&
@@ -384,6 +384,8 @@ module freq_estimator (
 
     angle_state_t       angle_state;
     logic [1:0]         closing_cell;
+    logic [2:0]         closing_select;
+    logic [2:0]         sum_select;
     logic               cordic_start;
     logic               cordic_done;
     logic [15:0]        cordic_angle;
@@ -400,11 +402,19 @@ module freq_estimator (
     logic [31:0]        correction;
     logic [2:0]         restart_pending;
 
-    assign turn_summed = !second_pass && turn_enable[closing_cell];
+    always_comb begin
+        tracked = '0;
+        gain = '0;
+        for (int c = 0; c < 3; c++) begin
+            sum_select[c] = sum_cell == 2'(c);
+            tracked |= {32{closing_select[c]}} & offset[32*c +: 32];
+            gain |= {3{closing_select[c]}} & cell_gain[3*c +: 3];
+        end
+    end
+
+    assign turn_summed = !second_pass && ((turn_enable & closing_select) != 3'd0);
     assign cordic_start = (angle_state == ANGLE_P || angle_state == ANGLE_Q) && !cordic_started;
     assign measured = {{6{frequency_angle[15]}}, frequency_angle, 10'd0};
-    assign tracked = offset[32*closing_cell +: 32];
-    assign gain = cell_gain[3*closing_cell +: 3];
     assign error = 33'($signed(measured)) - 33'($signed(tracked));
 
     vector_cordic u_vector_cordic (
@@ -422,6 +432,7 @@ module freq_estimator (
         if (!rst_n) begin
             angle_state <= ANGLE_IDLE;
             closing_cell <= '0;
+            closing_select <= '0;
             cordic_started <= 1'b0;
             frequency_angle <= '0;
             turn_angle <= '0;
@@ -440,6 +451,7 @@ module freq_estimator (
                     cordic_started <= 1'b0;
                     if (sums_complete) begin
                         closing_cell <= sum_cell;
+                        closing_select <= sum_select;
                         if (count == 9'd0) begin
                             angle_state <= UPDATE;
                         end else begin
@@ -490,9 +502,35 @@ module freq_estimator (
     end
 
     // Estimates and tracking state
-    logic update;
+    // The per-cell write enables are registered on the edge that enters UPDATE, so each one is a
+    // single flop.
+    logic       update;
+    logic       entering_update;
+    logic [2:0] next_select;
+    logic       sums_found;
+    logic [2:0] update_first;
+    logic [2:0] update_offset;
+    logic [2:0] update_second;
+    logic [2:0] update_residual;
 
     assign update = (angle_state == UPDATE);
+    assign entering_update = (angle_state == ANGLE_IDLE && sums_complete && count == 9'd0) || (angle_state == SCALE);
+    assign next_select = (angle_state == ANGLE_IDLE) ? sum_select : closing_select;
+    assign sums_found = (count != 9'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_first <= '0;
+            update_offset <= '0;
+            update_second <= '0;
+            update_residual <= '0;
+        end else begin
+            update_first <= next_select & {3{entering_update && !second_pass}};
+            update_offset <= next_select & {3{entering_update && !second_pass && sums_found}};
+            update_second <= next_select & {3{entering_update && second_pass}};
+            update_residual <= next_select & {3{entering_update && second_pass && sums_found}};
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -506,33 +544,32 @@ module freq_estimator (
         end else begin
             restart_pending <= restart_pending | track_restart_set;
 
-            // Per-cell writes go through a decode with constant slices. Yosys
-            // lowers a variable-base slice on the left into a select that starts
-            // below bit 0, which Verilator reads wrongly, so cells 1 and 2 would
-            // never update in the netlist.
+            // Per-cell writes use constant slices. Yosys lowers a variable-base slice on the left
+            // into a select that starts below bit 0, which Verilator reads wrongly, so cells 1 and 2
+            // would never update in the netlist.
             for (int c = 0; c < 3; c++) begin
-                if (update && !second_pass && closing_cell == 2'(c)) begin
+                if (update_first[c]) begin
                     significant1[9*c +: 9] <= count;
-                    if (count != 9'd0) begin
-                        angle1[16*c +: 16] <= frequency_angle;
-                        if (restart_pending[c]) begin
-                            offset[32*c +: 32] <= measured;
-                            restart_pending[c] <= 1'b0;
-                        end else begin
-                            offset[32*c +: 32] <= tracked_held + correction;
-                        end
-                    end
-                    if (count != 9'd0 && turn_summed) begin
+                    if (sums_found && turn_summed) begin
                         turn[16*c +: 16] <= turn_angle;
                     end else begin
                         turn[16*c +: 16] <= '0;
                     end
                 end
-                if (update && second_pass && closing_cell == 2'(c)) begin
-                    significant2[9*c +: 9] <= count;
-                    if (count != 9'd0) begin
-                        residual[16*c +: 16] <= frequency_angle;
+                if (update_offset[c]) begin
+                    angle1[16*c +: 16] <= frequency_angle;
+                    if (restart_pending[c]) begin
+                        offset[32*c +: 32] <= measured;
+                        restart_pending[c] <= 1'b0;
+                    end else begin
+                        offset[32*c +: 32] <= tracked_held + correction;
                     end
+                end
+                if (update_second[c]) begin
+                    significant2[9*c +: 9] <= count;
+                end
+                if (update_residual[c]) begin
+                    residual[16*c +: 16] <= frequency_angle;
                 end
             end
         end

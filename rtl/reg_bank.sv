@@ -1,6 +1,7 @@
 // Register bank in the clk domain. It performs each access that the AXI4-Lite slave hands over
-// and raises the acknowledge with read data and error. Register accesses finish on the edge
-// that sees the request, and coefficient accesses go to the correlator and wait for coef_done.
+// and raises the acknowledge with read data and error. The address is decoded on the edge that
+// sees the request and register accesses finish on the next one, while coefficient accesses go
+// to the correlator and wait for coef_done.
 // Settings and estimates sit on their own gated clocks, loaded by a register write and by a
 // commit.
 
@@ -64,8 +65,9 @@ module reg_bank #(
   // not taken for the next access.
   localparam int DRAIN_CYCLES = 8;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    ACCESS,
     ACKNOWLEDGE,
     COEF_WAIT,
     COEF_DRAIN
@@ -124,8 +126,51 @@ module reg_bank #(
                  | hit_cell
                  | hit_coef;
 
-  // Byte merge
+  // Registered selects
+  // The address is decoded on the edge that sees the request, and the access is made on the next
+  // one from these registers, so no decode sits in front of the read mux or the write enables.
+  logic [2:0]  cell_select;
+  logic [5:0]  register_select;
+  logic        read_ident;
+  logic        read_hwcfg;
+  logic        read_ctrl;
+  logic        read_window;
+  logic        read_status;
+  logic        read_irq_status;
+  logic        read_irq_enable;
+  logic        read_burst_count;
+  logic        read_drop_count;
+  logic        read_contended_count;
+  logic        read_cell;
+  logic        select_coef;
+  logic        decode_error;
+  logic [31:0] access_data;
   logic [31:0] byte_mask;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      cell_select[c] <= cell_index == c[1:0];
+    end
+    for (int r = 0; r < 6; r++) begin
+      register_select[r] <= cell_register == r[2:0];
+    end
+    read_ident <= hit_ident && !reg_write;
+    read_hwcfg <= hit_hwcfg && !reg_write;
+    read_ctrl <= hit_ctrl && !reg_write;
+    read_window <= hit_window && !reg_write;
+    read_status <= hit_status && !reg_write;
+    read_irq_status <= hit_irq_status && !reg_write;
+    read_irq_enable <= hit_irq_enable && !reg_write;
+    read_burst_count <= hit_burst_count && !reg_write;
+    read_drop_count <= hit_drop_count && !reg_write;
+    read_contended_count <= hit_contended_count && !reg_write;
+    read_cell <= hit_cell && !reg_write;
+    select_coef <= hit_coef;
+    access_data <= reg_write_data;
+    byte_mask <= {{8{reg_byte_enable[3]}}, {8{reg_byte_enable[2]}}, {8{reg_byte_enable[1]}}, {8{reg_byte_enable[0]}}};
+  end
+
+  // Byte merge
   logic [31:0] ctrl_value;
   logic [31:0] window_value;
   logic [31:0] irq_enable_value;
@@ -136,8 +181,8 @@ module reg_bank #(
   logic [31:0] irq_enable_merged;
   logic [31:0] cell_cfg_merged;
   logic [31:0] threshold_merged;
-
-  assign byte_mask = {{8{reg_byte_enable[3]}}, {8{reg_byte_enable[2]}}, {8{reg_byte_enable[1]}}, {8{reg_byte_enable[0]}}};
+  logic [9:0]  live_mask;
+  logic [9:0]  live_window;
 
   logic [1:0] irq_enable;
   logic [1:0] irq_status;
@@ -145,14 +190,21 @@ module reg_bank #(
   assign ctrl_value = {19'd0, tap_shift, 6'd0, ctrl_serving};
   assign window_value = {22'd0, window_start};
   assign irq_enable_value = {30'd0, irq_enable};
-  assign cell_cfg_value = {17'd0, cell_gain[3*cell_index +: 3], 1'b0, cell_smooth[3*cell_index +: 3], 2'd0, cell_bank[2*cell_index +: 2], 3'd0, cell_enable[cell_index]};
-  assign threshold_value = cell_threshold[32*cell_index +: 32];
 
-  assign ctrl_merged = (ctrl_value & ~byte_mask) | (reg_write_data & byte_mask);
-  assign window_merged = (window_value & ~byte_mask) | (reg_write_data & byte_mask);
-  assign irq_enable_merged = (irq_enable_value & ~byte_mask) | (reg_write_data & byte_mask);
-  assign cell_cfg_merged = (cell_cfg_value & ~byte_mask) | (reg_write_data & byte_mask);
-  assign threshold_merged = (threshold_value & ~byte_mask) | (reg_write_data & byte_mask);
+  always_comb begin
+    cell_cfg_value = '0;
+    threshold_value = '0;
+    for (int c = 0; c < 3; c++) begin
+      cell_cfg_value |= {32{cell_select[c]}} & {17'd0, cell_gain[3*c +: 3], 1'b0, cell_smooth[3*c +: 3], 2'd0, cell_bank[2*c +: 2], 3'd0, cell_enable[c]};
+      threshold_value |= {32{cell_select[c]}} & cell_threshold[32*c +: 32];
+    end
+  end
+
+  assign ctrl_merged = (ctrl_value & ~byte_mask) | (access_data & byte_mask);
+  assign window_merged = (window_value & ~byte_mask) | (access_data & byte_mask);
+  assign irq_enable_merged = (irq_enable_value & ~byte_mask) | (access_data & byte_mask);
+  assign cell_cfg_merged = (cell_cfg_value & ~byte_mask) | (access_data & byte_mask);
+  assign threshold_merged = (threshold_value & ~byte_mask) | (access_data & byte_mask);
 
   // Access rules
   logic       access_now;
@@ -168,7 +220,14 @@ module reg_bank #(
   assign access_now = (state == IDLE) && reg_request && !request_stale;
   assign write_now = access_now && reg_write;
 
-  assign window_rejected = hit_window && reg_write && (window_merged[9:0] > WINDOW_START_LIMIT);
+  // The range check runs on the live ports in the decode cycle, where WINDOW cannot change
+  assign live_mask = {{2{reg_byte_enable[1]}}, {8{reg_byte_enable[0]}}};
+  assign live_window = (window_start & ~live_mask) | (reg_write_data[9:0] & live_mask);
+  assign window_rejected = hit_window && reg_write && (live_window > WINDOW_START_LIMIT);
+
+  always_ff @(posedge clk) begin
+    decode_error <= !hit_any || window_rejected;
+  end
 
   assign request_bank = reg_word_address[8:7];
   assign pending_bank = coef_address[8:7];
@@ -186,10 +245,43 @@ module reg_bank #(
     end
   end
 
-  assign coef_rejected = hit_coef && reg_write && request_bank_busy;
-  assign access_error = !hit_any || window_rejected || coef_rejected;
+  assign coef_rejected = select_coef && reg_write && request_bank_busy;
+  assign access_error = decode_error || coef_rejected;
 
   // Write strobes
+  // Each strobe is registered in the decode cycle and qualified by the request in the access
+  // cycle, so that an access withdrawn by a slave reset writes nothing.
+  logic       write_ctrl_held;
+  logic       write_window_held;
+  logic       write_irq_status_held;
+  logic       write_irq_enable_held;
+  logic [2:0] write_cell_cfg_held;
+  logic [2:0] write_threshold_held;
+  logic       settings_load_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ctrl_held <= 1'b0;
+      write_window_held <= 1'b0;
+      write_irq_status_held <= 1'b0;
+      write_irq_enable_held <= 1'b0;
+      write_cell_cfg_held <= '0;
+      write_threshold_held <= '0;
+      settings_load_held <= 1'b0;
+    end else begin
+      write_ctrl_held <= write_now && hit_ctrl;
+      write_window_held <= write_now && hit_window && !window_rejected;
+      write_irq_status_held <= write_now && hit_irq_status && reg_byte_enable[0];
+      write_irq_enable_held <= write_now && hit_irq_enable;
+      for (int c = 0; c < 3; c++) begin
+        write_cell_cfg_held[c] <= write_now && hit_cell && (cell_index == c[1:0]) && (cell_register == 3'd0);
+        write_threshold_held[c] <= write_now && hit_cell && (cell_index == c[1:0]) && (cell_register == 3'd1);
+      end
+      settings_load_held <= write_now && (hit_ctrl || (hit_window && !window_rejected) || hit_irq_enable ||
+                                          (hit_cell && cell_register < 3'd2));
+    end
+  end
+
   logic       write_ctrl;
   logic       write_window;
   logic       write_irq_status;
@@ -198,19 +290,13 @@ module reg_bank #(
   logic [2:0] write_threshold;
   logic       settings_load;
 
-  assign write_ctrl = write_now && hit_ctrl;
-  assign write_window = write_now && hit_window && !window_rejected;
-  assign write_irq_status = write_now && hit_irq_status && reg_byte_enable[0];
-  assign write_irq_enable = write_now && hit_irq_enable;
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      write_cell_cfg[c] = write_now && hit_cell && (cell_index == c[1:0]) && (cell_register == 3'd0);
-      write_threshold[c] = write_now && hit_cell && (cell_index == c[1:0]) && (cell_register == 3'd1);
-    end
-  end
-
-  assign settings_load = write_ctrl | write_window | write_irq_enable | (|write_cell_cfg) | (|write_threshold);
+  assign write_ctrl = write_ctrl_held && reg_request;
+  assign write_window = write_window_held && reg_request;
+  assign write_irq_status = write_irq_status_held && reg_request;
+  assign write_irq_enable = write_irq_enable_held && reg_request;
+  assign write_cell_cfg = write_cell_cfg_held & {3{reg_request}};
+  assign write_threshold = write_threshold_held & {3{reg_request}};
+  assign settings_load = settings_load_held && reg_request;
 
   // Settings
   logic settings_clk;
@@ -327,7 +413,7 @@ module reg_bank #(
   logic [15:0] contended_count;
   logic [1:0]  irq_clear;
 
-  assign irq_clear = write_irq_status ? reg_write_data[1:0] : 2'b00;
+  assign irq_clear = write_irq_status ? access_data[1:0] : 2'b00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -348,60 +434,48 @@ module reg_bank #(
   assign irq_level = |(irq_status & irq_enable);
 
   // Read data
+  // Every select is low for a write or an error, so the mux gives zero then.
   logic [3:0]  lanes_field;
+  logic [31:0] cell_offset;
+  logic [31:0] cell_angles;
+  logic [31:0] cell_turn;
+  logic [31:0] cell_significant;
   logic [31:0] cell_read_value;
   logic [31:0] register_read_value;
 
   assign lanes_field = 4'(LANES);
 
   always_comb begin
-    case (cell_register)
-      3'd0: cell_read_value = cell_cfg_value;
-      3'd1: cell_read_value = threshold_value;
-      3'd2: cell_read_value = offset[32*cell_index +: 32];
-      3'd3: cell_read_value = {residual[16*cell_index +: 16], angle1[16*cell_index +: 16]};
-      3'd4: cell_read_value = {16'd0, turn[16*cell_index +: 16]};
-      3'd5: cell_read_value = {7'd0, significant2[9*cell_index +: 9], 7'd0, significant1[9*cell_index +: 9]};
-      default: cell_read_value = '0;
-    endcase
+    cell_offset = '0;
+    cell_angles = '0;
+    cell_turn = '0;
+    cell_significant = '0;
+    for (int c = 0; c < 3; c++) begin
+      cell_offset |= {32{cell_select[c]}} & offset[32*c +: 32];
+      cell_angles |= {32{cell_select[c]}} & {residual[16*c +: 16], angle1[16*c +: 16]};
+      cell_turn |= {32{cell_select[c]}} & {16'd0, turn[16*c +: 16]};
+      cell_significant |= {32{cell_select[c]}} & {7'd0, significant2[9*c +: 9], 7'd0, significant1[9*c +: 9]};
+    end
   end
 
-  always_comb begin
-    register_read_value = '0;
-    if (hit_ident) begin
-      register_read_value = IDENT_VALUE;
-    end
-    if (hit_hwcfg) begin
-      register_read_value = {24'd0, 4'd3, lanes_field};
-    end
-    if (hit_ctrl) begin
-      register_read_value = ctrl_value;
-    end
-    if (hit_window) begin
-      register_read_value = window_value;
-    end
-    if (hit_status) begin
-      register_read_value = {27'd0, status};
-    end
-    if (hit_irq_status) begin
-      register_read_value = {30'd0, irq_status};
-    end
-    if (hit_irq_enable) begin
-      register_read_value = irq_enable_value;
-    end
-    if (hit_burst_count) begin
-      register_read_value = burst_count;
-    end
-    if (hit_drop_count) begin
-      register_read_value = {16'd0, drop_count};
-    end
-    if (hit_contended_count) begin
-      register_read_value = {16'd0, contended_count};
-    end
-    if (hit_cell) begin
-      register_read_value = cell_read_value;
-    end
-  end
+  assign cell_read_value = ({32{register_select[0]}} & cell_cfg_value)
+                         | ({32{register_select[1]}} & threshold_value)
+                         | ({32{register_select[2]}} & cell_offset)
+                         | ({32{register_select[3]}} & cell_angles)
+                         | ({32{register_select[4]}} & cell_turn)
+                         | ({32{register_select[5]}} & cell_significant);
+
+  assign register_read_value = ({32{read_ident}} & IDENT_VALUE)
+                             | ({32{read_hwcfg}} & {24'd0, 4'd3, lanes_field})
+                             | ({32{read_ctrl}} & ctrl_value)
+                             | ({32{read_window}} & window_value)
+                             | ({32{read_status}} & {27'd0, status})
+                             | ({32{read_irq_status}} & {30'd0, irq_status})
+                             | ({32{read_irq_enable}} & irq_enable_value)
+                             | ({32{read_burst_count}} & burst_count)
+                             | ({32{read_drop_count}} & {16'd0, drop_count})
+                             | ({32{read_contended_count}} & {16'd0, contended_count})
+                             | ({32{read_cell}} & cell_read_value);
 
   // Access sequence
   logic [3:0] drain_count;
@@ -437,16 +511,25 @@ module reg_bank #(
             reg_read_data <= '0;
             reg_error <= 1'b1;
             state <= ACKNOWLEDGE;
-          end else if (access_now && hit_coef && !coef_rejected) begin
+          end else if (access_now) begin
+            state <= ACCESS;
+          end
+        end
+
+        // A request that fell since the decode cycle is dropped without effect
+        ACCESS: begin
+          if (!reg_request) begin
+            state <= IDLE;
+          end else if (select_coef && !coef_rejected) begin
             coef_request <= 1'b1;
             coef_write <= reg_write;
             coef_address <= reg_word_address[8:0];
             coef_write_data <= reg_write_data;
             coef_byte_enable <= reg_byte_enable;
             state <= COEF_WAIT;
-          end else if (access_now) begin
+          end else begin
             reg_acknowledge <= 1'b1;
-            reg_read_data <= (access_error || reg_write) ? 32'd0 : register_read_value;
+            reg_read_data <= register_read_value;
             reg_error <= access_error;
             state <= ACKNOWLEDGE;
           end

@@ -7,7 +7,7 @@ read_db $::env(ODB)
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file dirname [info script]]/../scripts/parasitics.tcl
 read_sdc $::env(SDC)
 # Clocks are propagated before the wires are estimated, so clock nets take the clock-wire values.
 set_propagated_clock [all_clocks]

@@ -6,7 +6,9 @@ read_db $::env(ODB)
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file dirname [info script]]/../scripts/parasitics.tcl
+# port delays count from the built tree
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {

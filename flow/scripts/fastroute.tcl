@@ -6,3 +6,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# clock nets on the two upper signal layers, as the tree was estimated
+set_routing_layers -clock Metal4-$::env(MAX_ROUTING_LAYER)
