@@ -68,7 +68,9 @@ stated otherwise.
      - medium
      - ``u_coef`` sits at the south edge across the centre strip and the west end of the east column.
        Halos are 40 um and channels about 150 um.
-     - Floorplan script and the CI floorplan check, global-route overflow at the channel mouths
+     - Floorplan script and the CI floorplan check (passing on r2 and r3). Global-route overflow at the
+       channel mouths is not measured yet on the three-lane design; a four-lane trial overflowed in
+       the pocket under the west column, not at the mouths (floorplan record)
    * - R9
      - A tap answer had no phasor while the lanes' phasor generator is busy with derotation, and its
        stages used all 8 cycles.
@@ -81,7 +83,8 @@ stated otherwise.
        the flow adds about one ABC buffer per logic cell.
      - low
      - No change to the ceiling. Cells are counted without ABC buffers when ``LANES`` is chosen.
-     - First synthesis, counted with and without ABC buffers, in the run records
+     - First synthesis, counted with and without ABC buffers (trial synthesis record: 79,302 and
+       165,864 cells at three lanes)
    * - R11
      - ``smp_ready`` low while both buffers are owned would stall every fill.
      - low
@@ -116,3 +119,26 @@ stated otherwise.
      - The generation, ramp, turn and tag are fixed at the request handshake, and a request is accepted
        only while the answer buffer has room for its four beats.
      - ``requests`` (a commit during an answer)
+   * - S1
+     - The plan's size. The first synthesis counted 79,302 cells at three lanes and 88,682 at four,
+       without ABC buffers, with 1.11 to 1.22 mm2 of cells before scan. The plan's outline at 53% holds
+       620,000 um2, and detailed placement failed in it.
+     - high
+     - The outline is generated from the measured area at 53% and 1.3:1 (2,491 by 1,916 um die).
+       ``LANES`` is 3, the count nearest 32,000. The ceiling of 64,000 cells is missed and listed.
+     - Trial synthesis and floorplan records, ``flow/floorplan.py``
+   * - S2
+     - Clock insertion on the larger die. With trunk buffers every 100 um and clock wires estimated
+       at the platform's average resistance, ``clk`` arrived 3.9 ns after the port, over 2.7 ns.
+     - high
+     - Trunk buffers every 250 um, clock nets estimated and routed on Metal4 and Metal5 (2.2 ns in a
+       trial). Balancing the two clocks and tapping the SRAMs early are still open.
+     - ``flow/checks/clock_insertion.tcl``, r3 record
+   * - S3
+     - The answer port's rate. The plan's back-to-back requests (R4) assume four beats a request with
+       no gap, but an answer buffer of six beats holds one request in flight, so the port sustains four
+       beats in nine cycles.
+     - low
+     - Stated in the interface. A deeper buffer costs 32 flip-flops a beat; the joint detector's rate
+       is not given, so none was added.
+     - ``requests`` run (one request every 9.1 cycles measured under polling)
