@@ -23,7 +23,8 @@ STAGE = $(PYTHON) flow/stage_hash.py --work $(WORK) --orfs "$(ORFS)"
 help:
 	@echo "tests:  ci model-tests cases check-cases bench check-floorplan check-floorplan-fault"
 	@echo "flow:   restricted-views synth floorplan place cts route final views ci-flow power-sources"
-	@echo "checks: check-banned check-banned-fault"
+	@echo "checks: check-banned check-clock-insertion check-scan check-xprop check-utilization (each with -fault)"
+	@echo "all:    signoff (every stage, the views, the sign-off command and the own checks)"
 	@echo "        (WORK=build folder, VARIANT=flow variant, LANES=lane count for a trial,"
 	@echo "        ORFS_ARGS=further flow settings)"
 
@@ -204,3 +205,16 @@ check-clock-insertion-fault:
 	@echo "check-clock-insertion-fault: the check failed as it must"
 
 -include flow/checks/checks.mk
+
+# ---------------------------------------------------------------------------------------------------------
+# full sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command and the
+# project's own checks
+
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	for check in check-banned check-clock-insertion check-scan check-utilization check-xprop; do \
+		$(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/portlandite.toml -j 8 || status=1; \
+	exit $$status
