@@ -317,7 +317,7 @@ Coefficient window
 ~~~~~~~~~~~~~~~~~~
 
 Coefficient reads and writes go to the coefficient memory, which the correlator reads in every cycle of
-a block. An access waits for the free cycle between two blocks, at most one block (133 cycles with four
+a block. An access waits for the free cycle between two blocks, at most one block (132 cycles with three
 lanes, about 1.2 us), and does not wait when the correlator is idle. A write to a bank that an enabled
 cell of the burst in processing uses is answered SLVERR and changes nothing. The intended order is to
 load a new cell's inverse midamble into a free bank and then write the cell's BANK, which takes effect

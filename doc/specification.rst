@@ -278,8 +278,8 @@ Schedule and throughput
      - about 54,400
      - about 45,100
 
-Every figure stays inside the 77,600 cycles of a 675 us slot. The testbench measures the four-lane figure
-as ``burst_cycles``.
+Every figure stays inside the 77,600 cycles of a 675 us slot. The block is built with three lanes, and
+the testbench measures their figure as ``burst_cycles``.
 
 The schedule has no slack for a burst to wait on the drain of the one before: a burst that cannot drain
 (``drt_ready`` held low) holds its buffer, and when neither buffer is free ``smp_ready`` falls.
