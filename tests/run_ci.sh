@@ -35,7 +35,7 @@ step check-xprop make --no-print-directory check-xprop WORK=$WORK
 step check-xprop-fault make --no-print-directory check-xprop-fault WORK=$WORK
 
 # sign-off of sources and testbench
-step signoff-function signoff run signoff/portlandite.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+step signoff-function signoff run signoff/portlandite.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # flow through global placement
 step ci-flow make --no-print-directory ci-flow WORK=$WORK

@@ -44,7 +44,7 @@ with NumPy and pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, case check, banned-cell fault, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, the floorplan check and its fault, and `signoff run --early` on the placed database. Prints `N passed, N failed`. |
+| `make ci` | The test command: model tests, case check, banned-cell fault, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the floorplan check and its fault, and `signoff run --early` on the placed database. Prints `N passed, N failed`. |
 | `make bench` | The testbench on the RTL through sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Flow stages; each reruns only when its inputs' content changed |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC of the final database into `build/views/` |
