@@ -58,3 +58,23 @@ routed yet, so no figure rests on extracted parasitics). Area is standard-cell a
      -
      -
      - 03
+   * - r3, measured outline
+     - 1b6dcaf
+     - clock tree and repair
+     - -0.47
+     - -2.70
+     - -0.03 (fast)
+     -
+     -
+     - 1,677,295
+     - 04
+   * - r4, measured outline, shallower tree
+     - 8d926e4
+     - clock tree and repair
+     - -0.19
+     - -0.45
+     - +0.05 (fast)
+     -
+     -
+     - 1,673,314
+     - 05
