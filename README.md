@@ -16,22 +16,30 @@ The block is **not signed off**. The figures below name the run that gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 115 MHz (8.695 ns) | see below | |
-| Setup, slow corner, `clk` | WNS >= 0 | -0.455 ns after the tree and repair, estimated wires, RTL df1d45f | runs/03 |
-| Hold | WNS >= 0 | met after repair (825 buffers), estimated wires | runs/03 |
-| Clock insertion delay | 2.7 ns | 2.700 ns `clk`, 0.579 ns `axil_clk` (estimated wires) | runs/03 |
+| Setup, `clk`, slow corner, func | 0 ns | -0.19 ns (TNS -0.45 ns) after the tree and repair, wires estimated | r4, runs/05 |
+| Setup, `axil_clk`, slow corner | 0 ns | +0.19 ns, wires estimated | r4, runs/05 |
+| Hold, slow and fast corners, func | 0 ns | +0.06 ns and +0.05 ns, wires estimated | r4, runs/05 |
+| Setup and hold, shift, slow corner | 0 ns | +27.6 ns and +0.12 ns, wires estimated | r4, runs/05 |
+| Clock insertion delay, slow corner | 2.7 ns | 2.35 ns `clk`, 0.43 ns `axil_clk`, wires estimated | r4, runs/05 |
 | First tap after a request | 8 cycles | 7 cycles | testbench, `tap_latency_cycles` |
-| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,459 cycles | testbench, `burst_cycles` |
-| Cells (without ABC buffers) | about 32,000, ceiling 64,000 | 79,302 at three lanes | runs/01 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Banned cells | none in any view | none in the synthesized and floorplan netlists | `make check-banned` |
-| Utilization | 53% | 53% of a 4.68 mm2 core by construction of the outline | runs/02 |
+| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | testbench, `burst_cycles` |
+| Static IR drop per rail | 3% | not measured (nothing routed yet) | |
+| Banned cells | none in any view | none in the synthesized, scan-inserted, placed and post-CTS netlists; routed netlist and GDS not built yet | r4, `make check-banned` |
+| Cells without ABC buffers | about 32,000, ceiling 64,000 | 82,076 at three lanes | r4, runs/01 |
+| Utilization of the core | 53% | 56.7% after the tree on the 4.68 mm2 outline; the outline is now sized for 53% | runs/05, runs/02 |
+| Testbench, coverage | 90% lines and branches | 14 of 14 items; 97.6% lines, 96.7% branches | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 | 22 of 30, 16 of 20 | `signoff/pending` |
 
-What is closed: the specification, reference model and the top-level testbench (14 of 14 items of
-`signoff run --only lock,design,bench`), the restricted library and its banned-cell check, the
-constraints of both modes, the floorplan, power grid and scan hooks, and a placed and clock-tree-built
-design within about 5% of the period. What is open: routing, GDS and the full sign-off run, the mutant
-bar, coverage, IR drop and the plan's size estimate. `signoff/pending` lists each miss with its figure.
+The figures come from commit 8d926e4 (r4) for the layout and from the current commit for the testbench.
+No figure rests on extracted parasitics, because nothing has been routed.
+
+What is closed: the specification and reference model, the top-level testbench (14 of 14 items of
+`signoff run --only lock,design,bench`, coverage above 90%), the restricted library and its banned-cell
+check, the constraints of both modes, the floorplan, power grid and scan hooks, eight scan chains that
+shift correctly in simulation, and a placed design with its clock trees within 2.2% of the period at the
+slow corner. What is open: routing, GDS, the hand-off views and the full sign-off run, IR drop, the
+mutant bar, balancing the two clock trees and tapping the SRAM clocks early, and the plan's size
+estimate. `signoff/pending` lists each miss with its figure.
 
 ## Tools
 
