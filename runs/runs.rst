@@ -78,3 +78,13 @@ routed yet, so no figure rests on extracted parasitics). Area is standard-cell a
      -
      - 1,673,314
      - 05
+   * - r5, outline sized for 53%
+     - 8d926e4
+     - clock tree and repair
+     - -0.45
+     - -9.74
+     - +0.05 (fast)
+     -
+     -
+     -
+     - 06
