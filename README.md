@@ -28,6 +28,7 @@ The block is **not signed off**. The figures below name the run that gave them.
 | Cells without ABC buffers | about 32,000, ceiling 64,000 | 82,076 at three lanes | r4, runs/01 |
 | Utilization of the core | 53% | 52.4% after the tree on the committed 5.06 mm2 outline | r5, runs/06 |
 | Testbench, coverage | 90% lines and branches | 14 of 14 items; 97.6% lines, 96.7% branches | `make bench` |
+| Gate-level simulation | every run from four starts | all ten runs pass on the synthesized netlist; no routed netlist yet | r5, runs/07 |
 | Mutants caught | 26 of 30, 14 of 20 | 22 of 30, 16 of 20 | `signoff/pending` |
 
 Layout figures come from the RTL of commit 8d926e4: r5 on the committed outline (commit 956e7e7) and r4
