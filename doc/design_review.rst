@@ -68,9 +68,9 @@ stated otherwise.
      - medium
      - ``u_coef`` sits at the south edge across the centre strip and the west end of the east column.
        Halos are 40 um and channels about 150 um.
-     - Floorplan script and the CI floorplan check (passing on r2 and r3). Global-route overflow at the
-       channel mouths is not measured yet on the three-lane design; a four-lane trial overflowed in
-       the pocket under the west column, not at the mouths (floorplan record)
+     - Floorplan script and the CI floorplan check (passing on r2 to r5). Global route of r5 overflows
+       over the lower burst-buffer pair, on nets from the pocket under the west column, not at the
+       channel mouths (global-route record); placement blockages over the pockets are the open fix
    * - R9
      - A tap answer had no phasor while the lanes' phasor generator is busy with derotation, and its
        stages used all 8 cycles.

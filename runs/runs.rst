@@ -88,3 +88,13 @@ routed yet, so no figure rests on extracted parasitics). Area is standard-cell a
      -
      -
      - 06
+   * - r5, global route
+     - 8d926e4
+     - global route, stopped with overflow
+     -
+     -
+     -
+     - 3,055 gcells after 25 extra iterations
+     -
+     -
+     - 08
