@@ -39,7 +39,8 @@ What is closed: the specification and reference model, the top-level testbench (
 `signoff run --only lock,design,bench`, coverage above 90%), the restricted library and its banned-cell
 check, the constraints of both modes, the floorplan, power grid and scan hooks, eight scan chains that
 shift correctly in simulation, and a placed design with its clock trees within 2.2% of the period at the
-slow corner on the earlier outline and 5.2% on the committed one. What is open: routing, GDS, the hand-off views and the full sign-off run, IR drop, the
+slow corner on the earlier outline and 5.2% on the committed one. What is open: routing (global route overflows over the lower burst-buffer pair, runs/08), GDS, the
+hand-off views and the full sign-off run, IR drop, the
 mutant bar, balancing the two clock trees and tapping the SRAM clocks early, and the plan's size
 estimate. `signoff/pending` lists each miss with its figure.
 
