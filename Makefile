@@ -211,10 +211,14 @@ check-clock-insertion-fault:
 # project's own checks
 
 .PHONY: signoff
-signoff: views
-	@status=0; \
-	for check in check-banned check-clock-insertion check-scan check-utilization check-xprop; do \
-		$(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+signoff: final
+	@status=0; mkdir -p $(WORK); summary=$(WORK)/signoff_summary.txt; : > $$summary; \
+	for step in views check-banned check-clock-insertion check-scan check-utilization check-xprop; do \
+		if $(MAKE) --no-print-directory $$step CLOCK_STAGE=6_final; then echo "$$step: pass" >> $$summary; \
+		else echo "$$step: FAIL" >> $$summary; status=1; fi; \
 	done; \
-	signoff run signoff/portlandite.toml -j 8 || status=1; \
+	signoff run signoff/portlandite.toml -j 8 --out build/signoff/portlandite 2>&1 | tee $(WORK)/signoff.log; \
+	tail -1 $(WORK)/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
+	echo "signoff: $$(tail -1 $(WORK)/signoff.log)" >> $$summary; \
+	cat $$summary; \
 	exit $$status

@@ -13,6 +13,9 @@
 #   channel u_buf1: 148.86 um, 18 rows between halos
 #   channel u_taps: 594.90 um, 136 rows between halos
 #   centre strip: 920.48 um between halos
+#   placement blockage (10.08, 11.34) to (834.56, 402.26)
+#   placement blockage (10.08, 1588.36) to (834.56, 1980.72)
+#   blocked 645799 um2; cells over the core left free by macros and blockages 0.4950
 
 FLOORPLAN_CELL_AREA = 1700000
 FLOORPLAN_UTILIZATION = 0.53
@@ -31,3 +34,6 @@ export MACRO_SLOTS = \
   u_coef RM_IHPSG13_1P_512x32_c2_bm_bist MX 1086.720 11.340 \
   u_taps_ant0 RM_IHPSG13_1P_512x64_c2_bm_bist MX 1795.040 506.520 \
   u_taps_ant1 RM_IHPSG13_1P_512x64_c2_bm_bist R0 1795.040 1292.760
+
+# placement blockages over the pockets above and below the west column: x1 y1 x2 y2 in the die
+export PLACE_BLOCKAGES = 10.080 11.340 834.560 402.260 10.080 1588.360 834.560 1980.720

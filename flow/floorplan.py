@@ -94,7 +94,25 @@ def place(core_width, core_height, tap_channel):
     return slots
 
 
-def report(cell_area, utilization, core_width, core_height, slots, macro_area):
+def pockets(core_height, slots):
+    """Placement blockages over the core's west edge above and below the west column.
+
+    The global placer fills these pockets with logic whose nets then run north to south across the
+    burst buffers, where no vertical track is free (global route of the committed outline overflowed
+    there). Each box spans the column's width and its halo."""
+    buffer_width, buffer_height = macro_size(BUFFER_MACRO)
+    column = [y for name, _, _, _, y in slots if name.startswith("u_buf")]
+    low = min(column) - HALO
+    high = max(column) + buffer_height + HALO
+    boxes = []
+    if low > 0:
+        boxes.append((0.0, 0.0, buffer_width + HALO, low))
+    if high < core_height:
+        boxes.append((0.0, high, buffer_width + HALO, core_height))
+    return boxes
+
+
+def report(cell_area, utilization, core_width, core_height, slots, macro_area, boxes):
     buffer_width, height = macro_size(BUFFER_MACRO)
     die_width = core_width + 2 * MARGIN_X
     die_height = core_height + 2 * MARGIN_Y
@@ -113,6 +131,13 @@ def report(cell_area, utilization, core_width, core_height, slots, macro_area):
         lines.append(f"  channel {low[:-5]}: {channel:.2f} um, {rows} rows between halos")
     strip = core_width - 2 * buffer_width - 2 * HALO
     lines.append(f"  centre strip: {strip:.2f} um between halos")
+    blocked = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes)
+    for x1, y1, x2, y2 in boxes:
+        lines.append(f"  placement blockage ({x1 + MARGIN_X:.2f}, {y1 + MARGIN_Y:.2f}) to "
+                     f"({x2 + MARGIN_X:.2f}, {y2 + MARGIN_Y:.2f})")
+    free = core_width * core_height - macro_area - blocked
+    lines.append(f"  blocked {blocked:.0f} um2; cells over the core left free by macros and blockages "
+                 f"{cell_area / free:.4f}")
     return lines
 
 
@@ -134,7 +159,8 @@ def main():
 
     core_width, core_height = outline(args.cell_area, args.utilization, macro_area)
     slots = place(core_width, core_height, tap_channel_for(args.extrapolator_area))
-    summary = report(args.cell_area, args.utilization, core_width, core_height, slots, macro_area)
+    boxes = pockets(core_height, slots)
+    summary = report(args.cell_area, args.utilization, core_width, core_height, slots, macro_area, boxes)
 
     die = (0, 0, core_width + 2 * MARGIN_X, core_height + 2 * MARGIN_Y)
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
@@ -152,7 +178,11 @@ def main():
         out.write("export MACRO_SLOTS = \\\n")
         rows = [f"  {name} {master} {orient} {x + MARGIN_X:.3f} {y + MARGIN_Y:.3f}"
                 for name, master, orient, x, y in slots]
-        out.write(" \\\n".join(rows) + "\n")
+        out.write(" \\\n".join(rows) + "\n\n")
+        out.write("# placement blockages over the pockets above and below the west column: x1 y1 x2 y2 in the die\n")
+        out.write("export PLACE_BLOCKAGES = " + " ".join(
+            f"{x1 + MARGIN_X:.3f} {y1 + MARGIN_Y:.3f} {x2 + MARGIN_X:.3f} {y2 + MARGIN_Y:.3f}"
+            for x1, y1, x2, y2 in boxes) + "\n")
     print("\n".join(summary))
 
 

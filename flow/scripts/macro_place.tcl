@@ -41,3 +41,20 @@ foreach inst [$block getInsts] {
 # keeps cells out of the halos, where a blockage alone would leave the legalizer
 # to move them by up to 40 um.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Hard placement blockages over the pockets above and below the west column (flow/floorplan.py says why).
+# The global placer, the resizer and the detailed placer all keep cells out of a hard blockage.
+if { [info exists ::env(PLACE_BLOCKAGES)] } {
+  set boxes $::env(PLACE_BLOCKAGES)
+  if { [llength $boxes] % 4 != 0 } {
+    utl::error FLW 703 "PLACE_BLOCKAGES holds [llength $boxes] numbers, not a multiple of four."
+  }
+  foreach {x1 y1 x2 y2} $boxes {
+    set box {}
+    foreach v [list $x1 $y1 $x2 $y2] {
+      lappend box [expr { int(round($v * $dbu / $grid) * $grid) }]
+    }
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    puts [format "Placement blockage (%.3f, %.3f) to (%.3f, %.3f)" $x1 $y1 $x2 $y2]
+  }
+}
