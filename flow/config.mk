@@ -33,6 +33,10 @@ export FAST_LIB_FILES = $(RESTRICTED_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(A
 export TYP_LIB_FILES = $(RESTRICTED_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export DONT_USE_CELLS += $(RESTRICTED_BANNED)
 
+# Repair's fan-out trees of sg13g2_buf_1 took 0.5 to 1.5 ns a stage over this die's long nets at the slow
+# corner, and timing repair left them unsized (r5 after the tree). The flow buffers from sg13g2_buf_2 up.
+export DONT_USE_CELLS += sg13g2_buf_1
+
 # constraints
 export PORTLANDITE_CONSTRAINTS = $(PORTLANDITE_ROOT)/flow/constraints
 export SDC_FILE = $(PORTLANDITE_CONSTRAINTS)/portlandite_flow.sdc

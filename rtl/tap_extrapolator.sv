@@ -121,10 +121,9 @@ module tap_extrapolator (
     logic [2:0]  data_shift;
     logic [1:0]  data_tag;
     logic        data_last;
-    logic [31:0] data_phasor;
+    logic [31:0] data_pick [6];
     logic [63:0] smooth_word;
-    logic [31:0] served_pick;
-    logic [31:0] turned_pick;
+    logic [31:0] cell_pick [6];
     logic        smooth_valid;
     logic        smooth_zero;
     logic [1:0]  smooth_tag;
@@ -369,14 +368,15 @@ module tap_extrapolator (
             data_shift <= read_shift;
             data_tag <= read_tag;
             data_last <= read_last;
-            data_phasor <= served_pick | turned_pick;
+            data_pick <= cell_pick;
         end
 
         if (data_valid) begin
             smooth_zero <= data_zero;
             smooth_tag <= data_tag;
             smooth_last <= data_last;
-            smooth_phasor <= data_phasor;
+            smooth_phasor <= data_pick[0] | data_pick[1] | data_pick[2]
+                           | data_pick[3] | data_pick[4] | data_pick[5];
         end
 
         if (smooth_valid) begin
@@ -392,12 +392,19 @@ module tap_extrapolator (
         end
     end
 
+    // The table is read in two steps, since one 48-way AND-OR behind the
+    // selects' fan-out was the block's slowest path after the clock tree. The
+    // read cycle picks one segment of each cell and bank, and the next cycle,
+    // which the phasor only waits through, ORs the six picks.
     always_comb begin
-        served_pick = 32'd0;
-        turned_pick = 32'd0;
+        for (int group = 0; group < 6; group++) begin
+            cell_pick[group] = 32'd0;
+        end
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            served_pick = served_pick | (bank_served[entry] & {32{read_select_served[entry]}});
-            turned_pick = turned_pick | (bank_turned[entry] & {32{read_select_turned[entry]}});
+            cell_pick[entry / 8] = cell_pick[entry / 8]
+                                 | (bank_served[entry] & {32{read_select_served[entry]}});
+            cell_pick[3 + entry / 8] = cell_pick[3 + entry / 8]
+                                     | (bank_turned[entry] & {32{read_select_turned[entry]}});
         end
     end
 
