@@ -81,8 +81,9 @@ Runs
        bank in use
      - R3
    * - ``fullscale``
-     - Case ``fullscale``
-     - R5
+     - Case ``fullscale``, then a ``rst_n`` pulse, the reset values, and case ``rounding`` from the
+       fresh start
+     - R5, rounding of the rotation
    * - ``fade``
      - Case ``fade``
      - fade of the serving cell
@@ -128,12 +129,24 @@ Runs
        cycles later than in the first round.
      - R9, R4
 
+Case ``rounding`` checks the rounding of the rotation ``rot`` where it is most fragile. A single
+burst carries two unit impulses 64 chips apart in the window of both antennas (negated on antenna 1),
+and TAP_SHIFT is 3, so each tap is exactly the sum of two coefficients, one from each half. The
+coefficients are chosen so that every one of the 256 served taps of cell 0 lands within two units of
+a rounding step of its answer, on the I part for half of them and on the Q part for the rest. The
+serving cell's ramp is 0, so every answer is rotated by the phasor (32765, 3), and a tap (I, Q) with
+I + Q = 5461 gives an I numerator of 16384 - 3 x 5461 = 1 modulo 2^15, one unit above a step. The
+negated taps of antenna 1 sit on the other side of theirs. An error of a few units anywhere in the
+products or the rounding constant therefore moves some answers by one. The 32 requests read every
+distinct tap once, and since the case has one burst, both forms of each answer are the same. The
+generator asserts the placement of every tap.
+
 Results on the RTL
 ------------------
 
 Every run passes on the RTL (``LANES`` at 3) with the cases of ``tests/cases/``. The seconds are the
-CPU time of one run of the bench built by Verilator 5.046 with its default options on one thread,
-27 s for all ten.
+CPU time of one run as sign-off builds and runs the bench (Verilator 5.046, one thread), 21.5 s for
+all ten.
 
 .. list-table::
    :header-rows: 1
@@ -144,53 +157,56 @@ CPU time of one run of the bench built by Verilator 5.046 with its default optio
      - Seconds
      - Figures
    * - ``workload``
-     - 290,650
-     - 4.5
+     - 290,653
+     - 4.1
      - ``burst_cycles`` 70,460, ``tap_latency_cycles`` 7 (96 uncontended requests)
    * - ``offsets``
-     - 80,899
-     - 1.2
-     -
-   * - ``smoothing``
-     - 570,829
-     - 9.1
-     -
-   * - ``seeding``
-     - 197,273
-     - 2.9
-     -
-   * - ``fullscale``
-     - 56,793
+     - 82,003
      - 0.9
      -
+   * - ``smoothing``
+     - 572,113
+     - 7.2
+     -
+   * - ``seeding``
+     - 198,395
+     - 3.3
+     -
+   * - ``fullscale``
+     - 92,257
+     - 0.9
+     - cases ``fullscale`` and ``rounding``
    * - ``fade``
-     - 104,997
-     - 2.3
+     - 106,123
+     - 1.0
      -
    * - ``reset_core``
-     - 89,733
-     - 1.9
+     - 91,761
+     - 0.9
      - one answer open when ``rst_n`` fell
    * - ``reset_axil``
-     - 65,179
-     - 1.4
+     - 65,269
+     - 0.8
      - the held coefficient write was dropped
    * - ``protocol``
-     - 69,569
-     - 1.0
+     - 70,899
+     - 0.7
      - one request taken while ``tap_ready`` was low
    * - ``requests``
-     - 116,219
-     - 1.7
-     - commit 24,173 cycles after the last chip under polling and 24,189 without, one request taken every 9.1 cycles under polling
+     - 119,267
+     - 1.6
+     - commit 24,213 cycles after the last chip with and without polling, one request taken every
+       9.1 cycles under polling
 
 Mutants and coverage
 --------------------
 
-All runs together reach 97.6% of the RTL's lines and 96.4% of its branches. Much of what is missed is
+All runs together reach 97.6% of the RTL's lines and 96.7% of its branches. Much of what is missed is
 saturation that no legal input reaches and the defaults of complete case statements.
 
-The mutant check cannot replace a survivor by a proof on this design, because Yosys reads the
+On the current RTL the mutant check catches 23 of the 30 mutants drawn over all modules, where 26 are
+needed, and 16 of the 20 in control logic, where 14 are needed. It cannot replace a survivor by a
+proof on this design, because Yosys reads the
 unpacked arrays of the RTL (the CORDIC pipelines, the coefficient shift register) as memories that the
 prover cannot model. The survivors below are therefore counted against the bench although no port can
 show them. Each was read against the RTL, and we give the reason.
@@ -223,14 +239,28 @@ show them. Each was read against the RTL, and we give the reason.
    * - ``tap_extrapolator.sv``, ``fill_turn`` stuck at 1 in ``turn_fill_done``
      - The done flag of a turn fill also pulses at the end of the fill before the commit. The
        sequencer clears the flag at the next derotation start, before it waits for it.
+   * - ``phasor_cordic.sv``, bit 1 of ``y_pipe[0]`` stuck at 0 in the subtraction of stage 1
+     - Stage 0 always leaves y at K or -K (19,896 or -19,896), whatever the phase, and both have
+       bit 1 clear. The stuck bit never differs from the true one.
+   * - ``correlator.sv``, ``derot_write_word[0]`` inverted at the register output
+     - Every reader sees the inverted bit, the increment included, so the register flips bit 0 in
+       each cycle without a write and steps by one at each write. Derotation writes exactly every
+       other cycle from a fixed start, so each write still gets the right word and the compare with
+       word 431 still ends the run on the last write. Only a gap in that cadence could show it, and
+       derotation has none, because the buffer belongs to the correlator and nothing else runs on the
+       lanes meanwhile.
+   * - ``vector_cordic.sv``, the NORMALIZE constant in the logic of ``done``
+     - Here the constant is the match of MEASURE, which the mutant turns into a match of IDLE. In
+       IDLE ``done`` is written low by both arms. In MEASURE it falls through to the ROTATE arm, which
+       raises ``done`` only at iteration 13, but the iteration is 0 after reset and 14 after every
+       run, so it is never 13 in MEASURE. The state register itself is not changed.
 
-An inverted bit 2 of a low partial product in the extrapolator's rotator survives too. It changes the
-sum by 4 before the rounding by 2^15, so only about one answer part in 8,000 differs, and the cases have
-not hit one. A case built to put answers on those rounding edges would catch it. Three other survivors,
-a stuck bit in the y path of the derotation CORDIC, an inverted bit 0 of the derotation write address
-and a skipped NORMALIZE step in the vectoring CORDIC, should as we read the RTL show in the drained
-chips or the estimates of every case, yet every run passes with them. They stay open until they are
-reproduced by hand. In the control draw, a register bank that never notes a late ``coef_done`` during
+We read the last three in the netlist that the mutant check simulates, not only in the RTL, because
+the check names a mutant by the source line of the logic that it changes. An inverted bit 2 of a low partial product in
+the extrapolator's rotator used to survive as well. It changes the I sum by 4 before the rounding by
+2^15, so it shows in only about one answer part in 8,000, and no random case had hit one. Case
+``rounding`` puts every answer next to a rounding step, and the ``fullscale`` run now fails with this
+mutant on 39 answers. In the control draw, a register bank that never notes a late ``coef_done`` during
 its drain would answer SLVERR for a coefficient write that was withdrawn when a new burst took its bank
 but that the correlator had already finished. No run makes the correlator finish a write in that
 window.

@@ -1508,6 +1508,16 @@ module portlandite_tb;
     print_case_figures(1'b0);
   endtask
 
+  // Case rounding needs a fresh start, so its burst is numbered 0.
+  task automatic run_fullscale();
+    run_case("fullscale");
+    core_reset_pulse(8);
+    repeat (20)
+      @(negedge clk);
+    check_reset_values(0, 32'h0, "before case rounding");
+    run_case("rounding");
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic [1:0] response;
@@ -2084,7 +2094,7 @@ module portlandite_tb;
       "offsets": run_case("offsets");
       "smoothing": run_case("smoothing");
       "seeding": run_case("seeding");
-      "fullscale": run_case("fullscale");
+      "fullscale": run_fullscale();
       "fade": run_case("fade");
       "reset_core": run_reset_core();
       "reset_axil": run_reset_axil();

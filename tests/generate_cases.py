@@ -230,13 +230,13 @@ class Case:
             lines.append((expect_error << 44) | (address & 0xFFF) << 32 | (data & 0xFFFFFFFF))
         self.settings += lines + [UNUSED_SETTING] * (SETTINGS_LINES - len(lines))
 
-    def serve_requests(self, groups):
-        for request in request_plan(self.rng, self.requests_per_burst, groups):
+    def serve_requests(self, groups, listed=None):
+        for request in listed or request_plan(self.rng, self.requests_per_burst, groups):
             first, rewritten = self.block.answer(*request)
             self.requests.append(pack_request(*request))
             self.answers += [pack_tap(tap) for tap in first + rewritten]
 
-    def run(self, plan, groups):
+    def run(self, plan, groups, listed=None):
         """Play (writes, chips) per burst. Answers of a burst are taken while the next one is in processing."""
         started = False
         for writes, chips in plan:
@@ -246,11 +246,11 @@ class Case:
             self.block.start_burst(chips)
             self.bursts += [pack_chip(chip) for chip in chips]
             if started:
-                self.serve_requests(groups)
+                self.serve_requests(groups, listed)
             started = True
 
         self.commit()
-        self.serve_requests(groups)
+        self.serve_requests(groups, listed)
         return self
 
     def commit(self):
@@ -436,6 +436,66 @@ def case_reset_core(part):
     return Case("reset_core_" + part, coefficients, 16, 82 if part == "a" else 92).run(plan, [0, 1, 2])
 
 
+# Every tap is placed so that its answer lands within two units of a rounding step of the rotation, on
+# the I part for even pair indices and on the Q part for odd ones. At the serving cell's ramp phase 0
+# the phasor is (32765, 3), so the I numerator is 16384 - 3 (I + Q) and the Q numerator 16384 + 3 (I - Q)
+# modulo 2^15, and a sum or difference of +-5461 or +-5462 puts it at -2, -1, 1 or 2.
+def rounding_edge_taps(rng):
+    taps = []
+    for pair in range(model.HALF):
+        step = (5461, 5462, -5461, -5462)[(pair // 2) % 4]
+        free = rng.randrange(-9000, 9000)
+        if pair % 2 == 0:
+            taps.append((step - free, free))
+        else:
+            taps.append((free, free - step))
+    return taps
+
+
+def rotation_edge(value, cos, sin):
+    """Distance of the rotation numerators of a value to the nearest rounding step, I and Q."""
+    numerators = (value[0] * cos - value[1] * sin + (1 << 14), value[0] * sin + value[1] * cos + (1 << 14))
+    return min(min(n % (1 << 15), (1 << 15) - n % (1 << 15)) for n in numerators)
+
+
+# A window of two unit impulses, 64 chips apart, at TAP_SHIFT 3 makes H1 and H2 of tap k equal to the
+# coefficients (impulse - k) and (impulse - k + 64) mod 128, so each tap is the sum of a coefficient pair. Both
+# halves carry half the tap, which keeps the pass-1 angle near 0. Antenna 1 takes the negated impulses,
+# which moves each of its taps to the other side of its rounding step.
+def case_rounding():
+    rng = random.Random(101)
+    taps = rounding_edge_taps(rng)
+    words = [0] * model.TAPS
+    for pair, (tap_i, tap_q) in enumerate(taps):
+        words[pair] = pack_tap((tap_i >> 1, tap_q >> 1))
+        words[pair + model.HALF] = pack_tap((tap_i - (tap_i >> 1), tap_q - (tap_q >> 1)))
+    coefficients = coefficient_memory({0: words})
+
+    start = 368
+    impulse = 10
+    chips = []
+    for n in range(model.CHIPS):
+        if n - start in (impulse, impulse + model.HALF):
+            chips.append(((1, 0), (-1, 0)))
+        elif start <= n < start + model.WINDOW_LENGTH:
+            chips.append(((0, 0), (0, 0)))
+        else:
+            chips.append(tuple((rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(2)))
+    writes = [(CTRL, 0 | 3 << 8, False),
+              (cell_register(0, 0x04), 1, False),
+              (cell_register(0, 0x00), cell_cfg(), False)]
+
+    listed = [(0, antenna, group, rng.randrange(8)) for antenna in range(2) for group in range(16)]
+    case = Case("rounding", coefficients, len(listed), 102).run([(writes, chips)], [], listed)
+    block = case.block
+    ramp = model.phasor(0)
+    assert block.served.ramp[0] == 0 and block.served.shift[0] == 0
+    assert all(rotation_edge(block.served_smooth(antenna, 0, k, 0), *ramp) <= 2
+               for antenna in range(2) for k in range(model.TAPS))
+    assert significant(case, 0, 0) == (256, 256)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "offsets": case_offsets,
@@ -444,6 +504,7 @@ CASES = {
     "fullscale": case_fullscale,
     "fade": case_fade,
     "basic": case_basic,
+    "rounding": case_rounding,
     "reset_core_a": lambda: case_reset_core("a"),
     "reset_core_b": lambda: case_reset_core("b"),
 }
