@@ -93,6 +93,7 @@ export POST_CTS_TCL = $(PORTLANDITE_ROOT)/flow/scripts/cts_post.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PORTLANDITE_ROOT)/flow/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PORTLANDITE_ROOT)/flow/scripts/grt_pre.tcl
 
 # Decap cells are left out of the fill because they break Metal1 spacing when placed after routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
