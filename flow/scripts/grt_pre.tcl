@@ -5,7 +5,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+# The flow clears the floorplan variables by now, so the halo of flow/floorplan.py is repeated here.
+set halo_x 40.0
 
 foreach pair {u_buf0 u_buf1} {
   set boxes {}
