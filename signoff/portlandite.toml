@@ -1,6 +1,9 @@
 include = ["signoff/portlandite.limits.toml", "signoff/portlandite_power.toml"]
 design = "design.json"
 
+# About 100,000 cells and seven macros on 5 mm2: every tool gets three times its usual time.
+patience = 3
+
 related_clocks = [["clk", "axil_clk"]]
 
 [files]
