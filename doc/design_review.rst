@@ -68,9 +68,11 @@ stated otherwise.
      - medium
      - ``u_coef`` sits at the south edge across the centre strip and the west end of the east column.
        Halos are 40 um and channels about 150 um.
-     - Floorplan script and the CI floorplan check (passing on r2 to r5). Global route of r5 overflows
-       over the lower burst-buffer pair, on nets from the pocket under the west column, not at the
-       channel mouths (global-route record); placement blockages over the pockets are the open fix
+     - Floorplan script and the CI floorplan check (passing on r2 to r5 and s2). Global route of r5
+       overflowed over the lower burst-buffer pair, on nets from the pocket under the west column
+       (global-route record). With blockages over both pockets, s2 overflowed only at the east mouth
+       of the lower pair's channel, by one or two tracks, and with Metal3 adjusted by 0.35 instead of
+       0.5 it converged with no overflow (s2 record)
    * - R9
      - A tap answer had no phasor while the lanes' phasor generator is busy with derotation, and its
        stages used all 8 cycles.
