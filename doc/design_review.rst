@@ -134,8 +134,9 @@ stated otherwise.
        at the platform's average resistance, ``clk`` arrived 3.9 ns after the port, over 2.7 ns.
      - high
      - Trunk buffers every 250 um, clock nets estimated and routed on Metal4 and Metal5 (2.2 ns in a
-       trial). Balancing the two clocks and tapping the SRAMs early are still open.
-     - ``flow/checks/clock_insertion.tcl``, r3 record
+       trial). The SRAM clock pins are moved up their delay chains after the tree to lead their capture
+       registers by 0.3 to 0.5 ns. Balancing ``axil_clk`` (0.46 ns) against ``clk`` is still open.
+     - ``flow/checks/clock_insertion.tcl``, r3 and s2 records (2.45 ns, leads 0.30 to 0.42 ns)
    * - S3
      - The answer port's rate. The plan's back-to-back requests (R4) assume four beats a request with
        no gap, but an answer buffer of six beats holds one request in flight, so the port sustains four

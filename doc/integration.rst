@@ -13,7 +13,9 @@ Clocks and resets
 The block expects ``clk`` at 115 MHz and ``axil_clk`` at 57.5 MHz from the chip's clock controller, both
 from one source, with every rising edge of ``axil_clk`` on a rising edge of ``clk``. Paths between the
 two clocks are timed at one ``clk`` period, so the controller must keep that phase relation at the block's
-pins, and the two trees inside the block are balanced to each other. Both clock trees enter at the
+pins. The two trees inside the block are not balanced yet. In run s2 after the tree, ``axil_clk`` reached
+its registers at about 0.46 ns and ``clk`` at 1.75 to 2.45 ns, so paths between them are met with hold
+buffers rather than by matched trees. Both clock trees enter at the
 centre of the north edge. The insertion delay inside the block is limited to 2.7 ns at the slow corner,
 to balance with the front end and the joint detector.
 
