@@ -22,7 +22,7 @@ STAGE = $(PYTHON) flow/stage_hash.py --work $(WORK) --orfs "$(ORFS)"
 .PHONY: help
 help:
 	@echo "tests:  ci model-tests cases check-cases bench check-floorplan check-floorplan-fault"
-	@echo "flow:   restricted-views synth floorplan place cts route final views ci-flow power-sources"
+	@echo "flow:   restricted-views synth floorplan place cts route final eco views ci-flow power-sources"
 	@echo "checks: check-banned check-clock-insertion check-scan check-xprop check-utilization (each with -fault)"
 	@echo "all:    signoff (every stage, the views, the sign-off command and the own checks)"
 	@echo "        (WORK=build folder, VARIANT=flow variant, LANES=lane count for a trial,"
@@ -121,6 +121,24 @@ final: route
 		--output $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
 		--run "$(ORFS) do-finish do-gds"
 
+# timing ECO on the routed database, as a variant of its own from which the final report and GDS are made
+# Not part of make signoff yet: its first run on s2 stopped in timing repair with GRT-0703 (see the s2
+# sign-off record).
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/portlandite/eco
+ECO_ORFS = $(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=eco,$(ORFS))
+
+.PHONY: eco
+eco: final
+	@$(PYTHON) flow/stage_hash.py --stage eco --work $(WORK) --orfs "$(ECO_ORFS)" --stamp $(WORK)/stamps/eco/eco \
+		--after $(STAMPS)/final --files flow/scripts/eco.tcl \
+		--output $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
+		--run "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) \
+			&& cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_in.odb && cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_in.sdc \
+			&& cp $(RESULTS)/scan_chains.json $(ECO_RESULTS)/ \
+			&& $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			&& test -f $(ECO_RESULTS)/6_1_fill.odb && cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc \
+			&& $(ECO_ORFS) do-6_final.sdc do-6_report do-gds"
+
 # IR-drop feed points for sign-off, from the stripes of the built grid
 .PHONY: power-sources
 power-sources: floorplan
@@ -217,7 +235,7 @@ signoff: final
 		if $(MAKE) --no-print-directory $$step CLOCK_STAGE=6_final; then echo "$$step: pass" >> $$summary; \
 		else echo "$$step: FAIL" >> $$summary; status=1; fi; \
 	done; \
-	signoff run signoff/portlandite.toml -j 8 --out build/signoff/portlandite 2>&1 | tee $(WORK)/signoff.log; \
+	signoff run signoff/portlandite.toml -j 8 --out build/signoff/portlandite $(if $(RECORD),--record) 2>&1 | tee $(WORK)/signoff.log; \
 	tail -1 $(WORK)/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
 	echo "signoff: $$(tail -1 $(WORK)/signoff.log)" >> $$summary; \
 	cat $$summary; \

@@ -21,6 +21,7 @@ ORFS_STAGES = {
     "cts": ["cts"],
     "route": ["grt", "route"],
     "final": ["final"],
+    "eco": ["grt", "route", "final"],
 }
 
 # settings that ORFS does not list but that every layout step reads

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Setup and hold are at the slow corner with the functional
 constraints, from OpenSTA on the run's database with wires estimated from placement (no run has been
 routed yet, so no figure rests on extracted parasitics). Area is standard-cell area without fill.
-``runs/layout.png`` is rendered by ``flow/layout_picture.py`` from the DEF of r5's clock-tree database.
+``runs/layout.png`` is rendered by ``flow/layout_picture.py`` from the DEF of s2's final routed database.
 
 .. list-table::
    :header-rows: 1

@@ -58,6 +58,17 @@ name = "test_mode"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "The slave answers OKAY (00) or SLVERR (10) only, so the low bit of each response is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "Registers are 32 bits at word-aligned offsets, and byte lanes are chosen by s_axil_wstrb, so the two low address bits are not decoded."
+
 # SRAM macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
