@@ -134,7 +134,10 @@ whole, and none of them was among the 2,569 nets that the ECO stripped, so the E
 broke them while routing others. The hold misses at the typical and fast corners are scan paths
 between the extrapolator's table entries, whose gated branches are up to 1.2 ns apart, and the slow
 one is ``scan_in[7]``. The release run (``signoff run --release``) on the same database also failed,
-with 22 checks passed. Its DRC passed, because at this size it leaves out the kit's extra rules. With the verdict FAIL, ``--record`` wrote no ``runs/signoff.csv``.
+with 22 checks passed. Its DRC passed, because at this size it leaves out the kit's extra rules. ``--record`` did write ``runs/signoff.csv`` in the run's checkout (17 figures, hold
+-0.147 ns, setup +0.004 ns), although the verdict was FAIL; an earlier reading of this run said
+that it had not, and the pending row for the record that followed from it stood over a check that
+passes with ``--record``. That file was not committed, since the run is not the closing one.
 
 ECO trial e5
 ------------

@@ -59,7 +59,9 @@ puts "ECO: [llength $chains] buffers in rebuffer chains removed"
 if { [llength $chains] > 0 } {
   remove_buffers {*}$chains
 }
-repair_design -verbose
+# The repaired nets are estimated from placement, and routed they can detour round the macros. Without
+# margins, e5 still had 32 slew and 26 capacitance misses at sign-off, so we aim 20% low.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Setup repair sizes, swaps and clones only. With buffering allowed it built the chains removed above on
 # s3's ECO, since the nets it changes are estimated from placement, without detours or via resistance.
@@ -91,17 +93,33 @@ check_placement -verbose
 
 # Nets of every instance that was added, removed, moved, resized or rewired lose their wires, so that the
 # router connects them again. The other nets keep theirs.
+# An instance with only a rewired pin touches only that pin's nets. In e5 its clock net was stripped too,
+# and 116 leaf nets of the table were routed again after the hold repair had judged them.
 set after [instance_state $block]
 set touched [dict create]
 dict for {name entry} $after {
   if { ![dict exists $before $name] || [dict get $before $name] ne $entry } {
+    set old_entry [expr { [dict exists $before $name] ? [dict get $before $name] : {} }]
+    if { $old_entry ne "" && [lrange $old_entry 0 2] eq [lrange $entry 0 2] } {
+      set old_pins [lindex $old_entry 3]
+      set new_pins [lindex $entry 3]
+      foreach {pin net} $new_pins {
+        if { ![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net } {
+          dict set touched $net 1
+        }
+      }
+      foreach {pin net} $old_pins {
+        if { ![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net } {
+          dict set touched $net 1
+        }
+      }
+      continue
+    }
     foreach {pin net} [lindex $entry 3] {
       dict set touched $net 1
     }
-    if { [dict exists $before $name] } {
-      foreach {pin net} [lindex [dict get $before $name] 3] {
-        dict set touched $net 1
-      }
+    foreach {pin net} [lindex $old_entry 3] {
+      dict set touched $net 1
     }
   }
 }
