@@ -1,11 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 of Portlandite-CE has not been cut. Its candidate is the database of run s5, built by
-``make signoff RECORD=1`` from a clean clone at commit 7e60e8e, and the release run
-``signoff run signoff/portlandite.toml --release`` on that database ended SIGNOFF FAIL with 22 checks
-passed. The block is not signed off, and its database cannot be handed over as it stands, because the
-timing ECO left seven trunk nets of ``clk`` open.
+Release 1.0 of Portlandite-CE has not been cut. The block is not signed off. The candidate is the
+database of run s6, built by ``make signoff RECORD=1`` from a clean clone at commit 0d93dca, which ended
+SIGNOFF OPEN with 25 checks passed and five items open under the pending list (mutants, rtl, slack,
+clocks, electrical). A release run (``signoff run signoff/portlandite.toml --release``) admits no open
+item, so it cannot pass on s6, and it was not run on s6. The last release run, on s5, ended SIGNOFF
+FAIL with 22 checks passed.
 
 Figures of the candidate
 ------------------------
@@ -14,42 +15,35 @@ Figures of the candidate
    :header-rows: 1
 
    * - Figure
-     - Run s5
+     - Run s6
    * - Setup, func, slow corner
-     - +0.004 ns
+     - +0.055 ns
    * - Hold, worst corner (fast)
-     - -0.147 ns, 52 endpoints
+     - -0.105 ns, 26 endpoints
    * - ``clk`` insertion, slow corner, worst flop
-     - 2.92 ns (limit 2.7 ns)
+     - 3.29 ns (limit 2.7 ns)
    * - Port registers from the mean clock arrival
      - 0.36 ns (limit 0.5 ns)
+   * - Clock pin slew, typical corner
+     - 482 ps on 46 pins (limit 150 ps)
    * - Static IR drop
      - 0.12% (1.46 mV)
-   * - DRC
-     - 20 minimum-area violations on the open trunk nets
-   * - Opens (routing and LVS)
-     - 7 trunk nets of ``clk``
+   * - DRC, LVS, opens
+     - clean
    * - Standard cells, utilization
-     - 107,255 cells, 52.9%
+     - 107,258 cells, 52.9%
    * - Die
      - 2,609.28 by 2,007.18 um
    * - Power, workload
-     - 108.0 mW
-
-Release run
------------
-
-The release run failed ``mutants``, ``rtl``, ``routing``, ``lvs``, ``parasitics``, ``slack``,
-``clocks``, ``electrical`` and ``record``. Every one of them is listed in the pending list with its
-figure and cause, and the README's table gives the rest. Its DRC passed because at this size it
-leaves out the kit's extra rules. The full run s5 ran them and found the 20 minimum-area violations
-above.
+     - 108.2 mW
 
 What the release waits for
 --------------------------
 
-A full ``make signoff RECORD=1`` with the timing ECO that releases the non-default rules before it
-routes. On s5's routed database that ECO left every trunk net whole (trial e5), and sign-off found e5
-free of opens, DRC and LVS clean and setup met, with hold 0.105 ns short at the fast corner. e5 is not a
-single run from one commit, so it is no candidate itself. The views of the candidate are built by ``make views`` and pass the
+The release needs a full run with nothing open. Hold, clock slew and insertion all sit in the
+extrapolator's gated table entries, and the fixes for them (gated leaves regrouped by location, and an
+ECO that strips only the nets of rewired pins) have been judged in trials only (runs/16). The slew and
+capacitance misses need the long nets round the west column buffered where they are routed. The
+``mutants`` and ``rtl`` rows are the sign-off command's own limits on this RTL, and a release with them
+open needs the customer's consent. The views of the candidate are built by ``make views`` and pass the
 project's own checks, and the integration notes describe them.

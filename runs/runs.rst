@@ -5,7 +5,7 @@ One row for each run that decided something. Setup and hold are at the slow corn
 constraints. Rows before routing come from OpenSTA on the run's database with wires estimated from
 placement (at global route, from the repair's own report on global-route wires), and routed rows from ``signoff run`` on extracted parasitics. Area is standard-cell area
 without fill. ``runs/layout.png`` is rendered by ``flow/layout_picture.py`` from the DEF of the routed
-database of s5, after its ECO.
+database of s6, after its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +190,33 @@ database of s5, after its ECO.
      - 20 minimum-area, on 7 nets opened by the ECO
      - 1,737,919
      - 15
+   * - g1, gated leaves regrouped, from s5's placement
+     - f2e374b
+     - global route
+     - -0.71
+     - -5.1
+     -
+     - 3
+     -
+     -
+     - 16
+   * - e6, ECO stripping only rewired pins' nets, on s5's routed database
+     - f2e374b
+     - ECO and sign-off timing checks only
+     - +0.095
+     - 0.0
+     - +0.092
+     -
+     - not run
+     -
+     - 16
+   * - s6, closing run at 0d93dca
+     - f2e374b
+     - GDS, ECO and sign-off run (OPEN)
+     - +0.055
+     - 0.0
+     - +0.064
+     - 0
+     - clean
+     - 1,737,936
+     - 17

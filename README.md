@@ -10,60 +10,57 @@ channel taps are served to the joint detector with a Doppler ramp per segment. T
 level, `portlandite`, on IHP SG13G2 with the yield-approved cell list, at 115 MHz, with seven SRAM
 macros.
 
-![Routed design, run s5 after its timing ECO](runs/layout.png)
+![Routed design, run s6 after its timing ECO](runs/layout.png)
 
-The block is **not signed off**. The closing run s5 is `make signoff RECORD=1` from a clean clone at
-commit 7e60e8e, with no stage carried over: every stage to a routed GDS, the timing ECO, the project's
+The block is **not signed off**. The closing run s6 is `make signoff RECORD=1` from a clean clone at
+commit 0d93dca, with no stage carried over: every stage to a routed GDS, the timing ECO, the project's
 own checks, `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast corners, and the
-hand-off views with their checks (runs/15). It ended **SIGNOFF FAIL** (21 passed; failed: routing, drc,
-lvs, parasitics, record; open: mutants, rtl, slack, clocks, electrical). Setup is met at every corner
-and the port registers sit within the clock limits, but the timing ECO left seven trunk nets of `clk`
-open, in pieces too small for the minimum-area rules, which fails `routing`, `drc`, `lvs` and
-`parasitics`. Hold (-0.147 ns at the fast corner), clock pin slew, slew and capacitance, the mutant bar,
-the record and the `rtl` check are open as well, and the project's own clock insertion check fails at
-2.92 ns. The release run on the same database (`signoff run --release`) also ended SIGNOFF FAIL, with 22
-checks passed (its DRC leaves out the kit's extra rules at this size and passed). `signoff/pending`
-lists each miss with its figure and cause. The ECO now releases the non-default rules before it routes.
-In a trial of that ECO on s5's routed database (e5, runs/15), sign-off found no open, DRC and LVS clean,
-setup met and hold short by 0.105 ns at the fast corner, but e5's stages belong to two commits and no
-full run has used the new ECO yet.
+hand-off views with their checks (runs/17). It ended **SIGNOFF OPEN**: 25 checks passed, and only
+items listed in `signoff/pending` failed (mutants, rtl, slack, clocks, electrical). Routing, DRC, LVS,
+parasitics, IR drop and setup at every corner are clean. Hold misses by 0.105 ns at the fast corner on
+26 scan paths between the extrapolator's gated table entries, whose clock pins also carry the 482 ps
+slew miss, and the project's own clock insertion check fails at 3.29 ns. `runs/signoff.csv` holds s6's
+figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow / typical / fast | 0 ns | +0.004 / +1.79 / +2.68 ns | s5, sign-off |
-| Setup, shift, slow corner | 0 ns | +27.3 ns | s5, sign-off |
-| Hold, func and shift, slow / typical / fast | 0 ns | -0.076 / -0.042 / -0.147 ns (1, 6 and 52 endpoints) | s5, sign-off |
-| Clock insertion delay, slow corner | 2.7 ns | 2.92 ns worst flop, 1.61 ns mean (`clk`); 1.87 ns (`axil_clk`) | s5, `make check-clock-insertion` on the final extraction scaled by 1.12 |
-| Port registers from the mean clock arrival | 0.5 ns | 0.36 ns | s5, sign-off |
-| Clock pin slew, typical corner | 150 ps | 487 ps (47 pins) | s5, sign-off |
-| Slew, capacitance, fanout misses, func slow | none | 36, 27, 0 | s5, sign-off |
-| Opens | none | 7 trunk nets of `clk`, left by the timing ECO | s5, sign-off `routing` and `lvs` |
-| Static IR drop per rail | 3% | 0.12% (1.46 mV) | s5, sign-off |
-| DRC, antennas | clean | 20 minimum-area violations (M4.d, M5.d) on the open trunk nets; antennas clean | s5, sign-off |
-| Banned cells | none in any view | none in the synthesized, scan-inserted, placed, post-tree, routed and final netlists, the GDS and the hand-off views | s5, `make check-banned` and `check-views-banned` |
-| Scan chains | flush | 8 chains, 11,385 flops, 25,984 shifts at 40 ns on the final netlist | s5, `make check-scan` |
-| Final netlist against the RTL | equal | equal in six testbench runs at every `clk` edge | s5, `make check-rtl-lockstep` |
-| Cells | planned about 82,000, ceiling 164,000 | 82,359 logic cells after synthesis; 107,255 in the final layout | s5, sign-off |
-| Die | at most 5,237,300 um2, aspect 1.295 to 1.305 | 5,237,295 um2, 1.300 | s5, sign-off |
-| Utilization, cells and macros over the core | 53% | 52.9% | s5, `make check-utilization` |
-| First tap after a request | 8 cycles | 7 cycles | s5, sign-off bench |
-| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | s5, sign-off bench |
-| Testbench, coverage | 90% lines and branches | 14 of 14 items; 97.6% lines, 96.7% branches | s5, sign-off |
-| Gate-level simulation | every run from four starts | 20 of 20 on the synthesized and final netlists | s5, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20; six of the seven survivors proved equal by our own proofs, the seventh argued | s5, sign-off; `make check-mutant-proofs` |
-| Hand-off views | LEF and GDS alike; Liberty within 2% | LEF 2,609.28 x 2,007.18 um, 285 pins; Liberty within 1.1% at all three corners | s5, `make check-views-lef`, `check-views-liberty` |
-| Power, workload | | 108.0 mW | s5, sign-off |
+| Setup, func, slow / typical / fast | 0 ns | +0.055 / +1.86 / +2.73 ns | s6, sign-off |
+| Setup, shift, slow corner | 0 ns | +27.4 ns | s6, sign-off |
+| Hold, func and shift, slow / typical / fast | 0 ns | +0.064 / -0.017 / -0.105 ns (0, 2 and 26 endpoints) | s6, sign-off |
+| Clock insertion delay, slow corner | 2.7 ns | 3.29 ns worst flop (`clk`, the table entries) | s6, `make check-clock-insertion` on the final extraction scaled by 1.12 |
+| Port registers from the mean clock arrival | 0.5 ns | 0.36 ns | s6, sign-off |
+| Clock pin slew, typical corner | 150 ps | 482 ps (46 pins, all in the table) | s6, sign-off |
+| Slew, capacitance, fanout misses, func slow | none | 32, 26, 0 | s6, sign-off |
+| Opens, shorts | none | none | s6, sign-off `routing` and `lvs` |
+| Static IR drop per rail | 3% | 0.12% (1.46 mV) | s6, sign-off |
+| DRC, antennas | clean | clean | s6, sign-off |
+| Banned cells | none in any view | none in the synthesized, scan-inserted, placed, post-tree, routed and final netlists, the GDS and the hand-off views | s6, `make check-banned` and `check-views-banned` |
+| Scan chains | flush | 8 chains, 11,385 flops, 25,984 shifts at 40 ns on the final netlist | s6, `make check-scan` |
+| Final netlist against the RTL | equal | equal in six testbench runs at every `clk` edge | s6, `make check-rtl-lockstep` |
+| Cells | planned about 82,000, ceiling 164,000 | 82,359 logic cells after synthesis; 107,258 in the final layout | s6, sign-off |
+| Die | at most 5,237,300 um2, aspect 1.295 to 1.305 | 5,237,295 um2, 1.300 | s6, sign-off |
+| Utilization, cells and macros over the core | 53% | 52.9% | s6, `make check-utilization` |
+| First tap after a request | 8 cycles | 7 cycles | s6, sign-off bench |
+| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | s6, sign-off bench |
+| Testbench, coverage | 90% lines and branches | 14 of 14 items; 97.6% lines, 96.7% branches | s6, sign-off |
+| Gate-level simulation | every run from four starts | 20 of 20 on the synthesized and final netlists | s6, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20; six of the seven survivors proved equal by our own proofs, the seventh argued | s6, sign-off; `make check-mutant-proofs` |
+| Hand-off views | LEF and GDS alike; Liberty within 2% | LEF and GDS alike; Liberty within 2% at all three corners | s6, `make check-views-lef`, `check-views-liberty` |
+| Power, workload | | 108.2 mW | s6, sign-off |
 
 What is closed: the specification and reference model, the testbench and its coverage, the restricted
 library and the banned-cell check, the constraints of both modes, the frozen floorplan, the power grid
 and IR drop, eight scan chains that flush on the routed netlist, the clock trunk with both clocks
-balanced and the port registers at the mean arrival, setup at every corner, antennas, equivalence of the
-final netlist with synthesis, and the hand-off views with their own checks. What is open: the seven
-trunk nets that the timing ECO left open, with the DRC violations on their pieces; the last hold misses,
-on scan paths between the extrapolator's gated table entries; the clock pin slew and insertion of those
-entries; 36 slew and 27 capacitance misses; the mutant bar of the full draw; the record; and the `rtl`
-check, which the sign-off command cannot run on this RTL. Release 1.0 has not been cut (see the release
-note).
+balanced and the port registers at the mean arrival, routing, DRC, LVS and antennas, setup at every
+corner, equivalence of the final netlist with synthesis, and the hand-off views with their own checks.
+What is open: the extrapolator's gated table entries (hold on their scan paths, their clock pin slew and
+insertion), 32 slew and 26 capacitance misses, the mutant bar of the full draw, and the `rtl` check. The
+last two are rows whose reason starts with 'tool:', because the sign-off command cannot read this RTL's
+arrays. Release 1.0 has not been cut (see the release note).
+
+Two fixes came after s6 and have been judged in trials only (runs/16). Regrouping the gated leaves by
+location took the table's latest latency at global route from 3.57 to 3.03 ns. An ECO that strips only
+the nets of rewired pins, run on s5's routed database, met hold at every corner (+0.017 ns at fast).
 
 ## Outline
 
@@ -96,6 +93,12 @@ by side, in functional mode, and every output port is compared at every `clk` ed
 stream's data only while `drt_valid` is high, and `scan_out` not at all, since the RTL ties it low). It
 is zero-delay and two-state, so it proves nothing about timing or unknown values, and it is a
 simulation, not a proof.
+
+The same limit holds for the `mutants` check. Its prover cannot read the arrays either, so it cannot
+set aside survivors that change no output, and that row also starts with 'tool:'. The project's
+`make check-mutant-proofs` stands in: Yosys proves six of the seven survivors of the full draw equal to
+the RTL at every output, and the seventh (`derot_write_word[0]` in the correlator) is argued in the
+verification document, not proved.
 
 ## Use
 
