@@ -159,10 +159,12 @@ stated otherwise.
        clock pin by a tree of buf_16 in quarters on wide, double-spaced Metal4 and Metal5. The builder
        builds only below the taps, and taps whose registers are early get delay buffers. Only leaf
        buffers are still moved onto their loads. The port registers now sit near the mean arrival,
-       and the insertion fell from 4.82 to 2.92 ns at most on extracted wires. The gated table
-       entries of the extrapolator still exceed 2.7 ns, and repair after the tree still inserted
-       1,221 hold buffers.
-     - Runs t1 and t2 (2.97 against 2.54 ns at most after the tree), closing run s5 (runs/14, 15)
+       and the insertion fell from 4.82 to 2.92 ns at most on extracted wires. The leaves under the
+       clock gates are regrouped by location after the tree, which took the extrapolator's table
+       entries under the limit (2.645 ns in s7) and their clock pin slew from 482 to 63 ps. Repair
+       after the tree still inserts about 1,220 hold buffers.
+     - Runs t1 and t2 (2.97 against 2.54 ns at most after the tree), s5, trial g1 and closing run s7
+       (runs/14, 15, 16, 18)
    * - F2
      - The flow estimated vias at 2 ohm and sign-off extracts 20 ohm, so repair before routing aimed at
        the wrong figures.
@@ -177,12 +179,13 @@ stated otherwise.
      - high
      - ``flow/scripts/axil_balance.tcl`` delays ``axil_clk`` at its pin with a chain of buffers until its
        mean arrival is within 0.05 ns of that of ``clk``.
-     - Run t2, closing run s5
+     - Run t2, closing runs s5 and s7
    * - F4
      - The figures of s4 came from stages built at five commits.
      - medium
      - The closing run is one ``make signoff RECORD=1`` in a clean clone at one commit.
-     - Closing run s5
+     - Closing runs s5, s6 and s7 (s7's checkout moved to a commit with new pending rows before its
+       sign-off step, with every stage input unchanged, runs/18)
    * - F5
      - The verification document said that the seven mutant survivors change no port under any input,
        and nothing showed it.

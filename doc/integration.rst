@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-Portlandite-CE is handed over as one flat hard block, ``portlandite``, of 2,609.28 by 2,007.18 um in run
-s5, with seven SRAM macros inside. It runs on two clocks, ``clk`` at 115 MHz and ``axil_clk`` at
+Portlandite-CE is handed over as one flat hard block, ``portlandite``, of 2,609.28 by 2,007.18 um, with
+seven SRAM macros inside. The figures on this page are from run s5 unless they name another run. The
+candidate s7 has the same outline and pins, and its views pass the same checks. It runs on two clocks, ``clk`` at 115 MHz and ``axil_clk`` at
 57.5 MHz, and has two modes, ``func`` and ``shift``. This page gives what the chip needs around the
 block: the views, the pins, the timing at the pins, the supplies, test and the restricted library. The
 ports and registers themselves are described in the interface document.
@@ -164,9 +165,10 @@ are the macro clock pins, which are tapped ahead of their registers.
 
 These figures hold no derate. The project's own check reads the final extraction at the slow corner,
 with the capacitance scaled by 1.12 as sign-off scales it and with the 5% late derate of sign-off. In
-s5 it gives 0.793 to 2.921 ns on ``clk``, against the limit of 2.7 ns, and 1.863 to 1.871 ns on
-``axil_clk``. Only the extrapolator's gated table entries go over 2.7 ns, because they sit behind a
-clock gate, and the worst is ``u_tap_extrapolator.g_entry[0].turned_value[2]``.
+s5 it gave 0.793 to 2.921 ns on ``clk``, against the limit of 2.7 ns, and 1.863 to 1.871 ns on
+``axil_clk``, with only the extrapolator's gated table entries over 2.7 ns. Run s7, whose gated leaves
+are regrouped by location, gives 1.009 to 2.645 ns on ``clk`` and 1.865 to 1.874 ns on ``axil_clk``,
+and the latest flop is still a table entry (``u_tap_extrapolator.g_entry[0].served_value[5]``).
 
 ``rst_n`` and ``axil_rst_n`` may be asserted and released at any time. Each passes a two-flop
 synchronizer in its own domain, so a domain leaves reset at the second rising edge of its clock after

@@ -15,8 +15,8 @@ Verdict
    electrical; not applicable: frozen, rebuilt, levels, record
 
 Every failing item is under a pending row. Routing, LVS, parasitics and DRC passed, so no trunk net of
-``clk`` was left open this time. ``--record`` wrote ``runs/signoff.csv`` (17 figures), which is
-committed from this run.
+``clk`` was left open this time. ``--record`` wrote ``runs/signoff.csv`` (17 figures), which was
+committed from this run until s7 replaced it.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ One row for each run that decided something. Setup and hold are at the slow corn
 constraints. Rows before routing come from OpenSTA on the run's database with wires estimated from
 placement (at global route, from the repair's own report on global-route wires), and routed rows from ``signoff run`` on extracted parasitics. Area is standard-cell area
 without fill. ``runs/layout.png`` is rendered by ``flow/layout_picture.py`` from the DEF of the routed
-database of s6, after its ECO.
+database of s7, after its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +220,23 @@ database of s6, after its ECO.
      - clean
      - 1,737,936
      - 17
+   * - s7, closing run (stages at f63cb19, sign-off at c47d88f)
+     - f2e374b
+     - GDS, ECO and sign-off run (OPEN)
+     - +0.086
+     - 0.0
+     - +0.096
+     - 0
+     - clean
+     - 1,736,686
+     - 18
+   * - e7, ECO with a buf_8 at each detoured net's driver, on s5's routed database
+     - f2e374b
+     - ECO and sign-off timing checks only
+     -
+     -
+     - -0.065
+     -
+     - not run
+     -
+     - 18
