@@ -63,10 +63,104 @@ if { [llength $chains] > 0 } {
 # margins, e5 still had 32 slew and 26 capacitance misses at sign-off, so we aim 20% low.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
+# nets that sign-off's wires still put over a limit
+# repair_design finds its violations on sign-off's parasitics but sizes and buffers from the placement
+# estimate of the same net. Where the routed net detours, the estimate is under the limit and the net is
+# left as it was: in s7, two 2-pin nets of 0.43 and 0.51 pF (5 slew misses up to 2.84 ns), three flop
+# outputs at 0.31 to 0.32 pF and an SRAM data input driven by an inv_1 (0.69 ns) went through the ECO
+# untouched. Each such net now gets a buf_8 that takes over the routed wire: at the driver, or at the
+# SRAM pin where an SRAM output drives the net or an SRAM input is its only load. The SRAM pins are held
+# 10% under their limits (64 fF and 0.5952 ns in the SRAM views at the slow corner), since one output
+# net in s7 rose from under 64 fF to 66.7 fF as the ECO routed wires beside it.
+set sram_cells [get_cells -hierarchical *u_macro]
+set sram_outputs [get_pins -of_objects $sram_cells -filter "direction==output"]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction==input"]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set over_pins {}
+foreach line [split $violations "\n"] {
+  if { [regexp {^(\S+)/(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name pin] } {
+    lappend over_pins [list $name $pin]
+  }
+}
+foreach sram_pin $sram_outputs {
+  set sram_net [get_nets -quiet -of_objects $sram_pin]
+  if { $sram_net eq "" } {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name $sram_net]
+  set report [sta::redirect_string_end]
+  if { ![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $report -> low - high] } {
+    error "ECO: no capacitance in the report of [get_full_name $sram_net]"
+  }
+  if { [expr { $high eq "" ? $low : $high }] > 0.9 * 0.064 } {
+    regexp {^(.*)/([^/]+)$} [get_full_name $sram_pin] -> name pin
+    lappend over_pins [list $name $pin]
+  }
+}
+foreach sram_pin $sram_inputs {
+  if { [get_property $sram_pin slew_max] > 0.9 * 0.5952 } {
+    regexp {^(.*)/([^/]+)$} [get_full_name $sram_pin] -> name pin
+    lappend over_pins [list $name $pin]
+  }
+}
+set over_nets [dict create]
+foreach entry $over_pins {
+  lassign $entry name pin
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if { $inst eq "NULL" || [$inst findITerm $pin] eq "NULL" } {
+    puts "ECO: pin $name/$pin of the slew and capacitance report not found"
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads [expr { [llength [$net getITerms]] - 1 }]
+  if { [[[$driver getInst] getMaster] isBlock] } {
+    set at $driver
+  } elseif { [[$inst getMaster] isBlock] && ![$iterm isOutputSignal] && $loads == 1 } {
+    set at $iterm
+  } else {
+    set at $driver
+  }
+  if { ![dict exists $over_nets [$net getName]] } {
+    dict set over_nets [$net getName] $at
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+set drive_buffers {}
+dict for {name at} $over_nets {
+  set box [$at getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  puts "ECO: buf_8 on $name at [[$at getInst] getName]/[[$at getMTerm] getName] ($x, $y)"
+  set sta_net [sta::find_net $name]
+  if { $sta_net eq "" || $sta_net eq "NULL" } {
+    set sta_net [sta::find_net [string map {\\ {}} $name]]
+  }
+  insert_buffer -net $sta_net -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name eco_drive_$index
+  lappend drive_buffers eco_drive_$index
+  incr index
+}
+puts "ECO: $index nets over a limit on sign-off's wires given a buf_8"
+if { $index > 0 } {
+  set_dont_touch [get_cells $drive_buffers]
+}
+
 # Setup repair sizes, swaps and clones only. With buffering allowed it built the chains removed above on
 # s3's ECO, since the nets it changes are estimated from placement, without detours or via resistance.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+if { $index > 0 } {
+  unset_dont_touch [get_cells $drive_buffers]
+}
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 report_worst_slack -max -digits 3
