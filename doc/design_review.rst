@@ -184,8 +184,9 @@ stated otherwise.
      - The figures of s4 came from stages built at five commits.
      - medium
      - The closing run is one ``make signoff RECORD=1`` in a clean clone at one commit.
-     - Closing runs s5, s6 and s7 (s7's checkout moved to a commit with new pending rows before its
-       sign-off step, with every stage input unchanged, runs/18)
+     - Closing runs s8 at 87732ea and s9 at 3d9c567, each in one clean clone at one commit (runs/20).
+       s8 repeats s7 exactly, whose checkout had moved to a commit with new pending rows before its
+       sign-off step (runs/18)
    * - F5
      - The verification document said that the seven mutant survivors change no port under any input,
        and nothing showed it.

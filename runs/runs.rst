@@ -5,7 +5,7 @@ One row for each run that decided something. Setup and hold are at the slow corn
 constraints. Rows before routing come from OpenSTA on the run's database with wires estimated from
 placement (at global route, from the repair's own report on global-route wires), and routed rows from ``signoff run`` on extracted parasitics. Area is standard-cell area
 without fill. ``runs/layout.png`` is rendered by ``flow/layout_picture.py`` from the DEF of the routed
-database of s7, after its ECO.
+database of s9, after its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,33 @@ database of s7, after its ECO.
      - not run
      -
      - 18
+   * - t1, t2, ECO with buffers for nets over a limit on routed wires, on s7's routed database (4 and 6 threads)
+     - f2e374b
+     - ECO and sign-off timing and electrical checks only
+     - +0.087
+     - 0.0
+     - +0.095
+     - 0
+     - not run
+     -
+     - 19
+   * - s8, closing run at 87732ea
+     - f2e374b
+     - GDS, ECO and sign-off run (OPEN)
+     - +0.086
+     - 0.0
+     - +0.096
+     - 0
+     - clean
+     - 1,736,686
+     - 20
+   * - s9, closing run at 3d9c567
+     - f2e374b
+     - GDS, ECO and sign-off run (OPEN, only tool rows)
+     - +0.087
+     - 0.0
+     - +0.095
+     - 0
+     - clean
+     - 1,737,125
+     - 20

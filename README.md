@@ -10,55 +10,52 @@ channel taps are served to the joint detector with a Doppler ramp per segment. T
 level, `portlandite`, on IHP SG13G2 with the yield-approved cell list, at 115 MHz, with seven SRAM
 macros.
 
-![Routed design, run s7 after its timing ECO](runs/layout.png)
+![Routed design, run s9 after its timing ECO](runs/layout.png)
 
-The block is **not signed off**. The closing run s7 is `make signoff RECORD=1` from a clean clone, with
-no stage carried over: every stage to a routed GDS, the timing ECO, the project's own checks,
-`signoff run` in both modes (`func`, `shift`) at the slow, typical and fast corners, and the hand-off
-views with their checks (runs/18). Its stages were built at commit f63cb19, and the clone was moved to
-c47d88f before the sign-off step, which changes only documents and `signoff/pending`. It ended
-**SIGNOFF OPEN**: 27 checks passed, and only items listed in `signoff/pending` failed. Those are 5 slew
-and 4 capacitance misses at the slow corner, and the `mutants` and `rtl` checks, which the sign-off
-command cannot judge on this RTL. Setup and hold are met in both modes at every corner, the clock
-checks pass, and routing, DRC, LVS, antennas and IR drop are clean. Every one of the project's own
-checks passes. `runs/signoff.csv` holds s7's figures.
+The block is **not signed off**. The closing run s9 is `make signoff RECORD=1` from a clean clone at
+commit 3d9c567, with no stage carried over: every stage to a routed GDS, the timing ECO, the project's
+own checks, `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast corners, and
+the hand-off views with their checks (runs/20). It ended **SIGNOFF OPEN**: 28 checks passed, and only
+the `mutants` and `rtl` checks are open, which the sign-off command cannot judge on this RTL (their
+pending rows start with 'tool:'). Setup and hold are met in both modes at every corner, the clock and
+electrical checks pass, and routing, DRC, LVS, antennas and IR drop are clean. Every one of the
+project's own checks passes. `runs/signoff.csv` holds s9's figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow / typical / fast | 0 ns | +0.086 / +1.88 / +2.75 ns | s7, sign-off |
-| Setup, shift, slow corner | 0 ns | +28.0 ns | s7, sign-off |
-| Hold, func, slow / typical / fast | 0 ns | +0.096 / +0.071 / +0.054 ns | s7, sign-off |
-| Hold, shift, slow / typical / fast | 0 ns | +0.266 / +0.137 / +0.062 ns | s7, sign-off |
-| Clock insertion delay, slow corner | 2.7 ns | 2.645 ns worst flop (`clk`); 1.874 ns (`axil_clk`) | s7, `make check-clock-insertion` on the final extraction scaled by 1.12 |
-| Port registers from the mean clock arrival | 0.5 ns | 0.31 ns (`clk`), 0.004 ns (`axil_clk`) | s7, sign-off |
-| Clock pin slew, typical corner | 150 ps | 63 ps | s7, sign-off |
-| Slew, capacitance, fanout misses, func slow | none | 5, 4, 0 | s7, sign-off |
-| Opens, shorts | none | none | s7, sign-off `routing` and `lvs` |
-| Static IR drop per rail | 3% | 0.12% (1.49 mV) | s7, sign-off |
-| DRC, antennas | clean | clean | s7, sign-off |
-| Banned cells | none in any view | none in the synthesized, scan-inserted, placed, post-tree, routed and final netlists, the GDS and the hand-off views | s7, `make check-banned` and `check-views-banned` |
-| Scan chains | flush | 8 chains, 11,385 flops, 25,984 shifts at 40 ns on the final netlist | s7, `make check-scan` |
-| Final netlist against the RTL | equal | equal in six testbench runs at every `clk` edge | s7, `make check-rtl-lockstep` |
-| Cells | planned about 82,000, ceiling 164,000 | 82,359 logic cells after synthesis; 107,055 in the final layout | s7, sign-off |
-| Die | at most 5,237,300 um2, aspect 1.295 to 1.305 | 5,237,295 um2, 1.300 | s7, sign-off |
-| Utilization, cells and macros over the core | 53% | 52.9% | s7, `make check-utilization` |
-| First tap after a request | 8 cycles | 7 cycles | s7, sign-off bench |
-| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | s7, sign-off bench |
-| Testbench, coverage | 90% lines and branches | 14 of 14 items; 97.6% lines, 96.7% branches | s7, sign-off |
-| Gate-level simulation | every run from four starts | 20 of 20 on the synthesized and final netlists | s7, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20; six of the seven survivors proved equal by our own proofs, the seventh argued | s7, sign-off; `make check-mutant-proofs` |
-| Hand-off views | LEF and GDS alike; Liberty within 2% | LEF 2,609.28 x 2,007.18 um, 285 pins; Liberty within 2% at all three corners | s7, `make check-views-lef`, `check-views-liberty` |
-| Power, workload | | 107.7 mW | s7, sign-off |
+| Setup, func, slow / typical / fast | 0 ns | +0.087 / +1.88 / +2.75 ns | s9, sign-off |
+| Setup, shift, slow corner | 0 ns | +28.0 ns | s9, sign-off |
+| Hold, func, slow / typical / fast | 0 ns | +0.095 / +0.070 / +0.045 ns | s9, sign-off |
+| Hold, shift, slow / typical / fast | 0 ns | +0.244 / +0.120 / +0.045 ns | s9, sign-off |
+| Clock insertion delay, slow corner | 2.7 ns | 2.681 ns worst flop (`clk`); 1.874 ns (`axil_clk`) | s9, `make check-clock-insertion` on the final extraction scaled by 1.12 |
+| Port registers from the mean clock arrival | 0.5 ns | 0.31 ns (`clk`), 0.004 ns (`axil_clk`) | s9, sign-off |
+| Clock pin slew, typical corner | 150 ps | 63 ps | s9, sign-off |
+| Slew, capacitance, fanout misses, every corner | none | none (worst 0.519 ns against 0.595, 62.8 fF against 64, at SRAM pins) | s9, sign-off |
+| Opens, shorts | none | none | s9, sign-off `routing` and `lvs` |
+| Static IR drop per rail | 3% | 0.12% (1.49 mV) | s9, sign-off |
+| DRC, antennas | clean | clean | s9, sign-off |
+| Banned cells | none in any view | none in the synthesized, scan-inserted, placed, post-tree, routed and final netlists, the GDS and the hand-off views | s9, `make check-banned` and `check-views-banned` |
+| Scan chains | flush | 8 chains, 11,385 flops, 25,984 shifts at 40 ns on the final netlist | s9, `make check-scan` |
+| Final netlist against the RTL | equal | equal in six testbench runs at every `clk` edge | s9, `make check-rtl-lockstep` |
+| Cells | planned about 82,000, ceiling 164,000 | 82,359 logic cells after synthesis; 107,079 in the final layout | s9, sign-off |
+| Die | at most 5,237,300 um2, aspect 1.295 to 1.305 | 5,237,295 um2, 1.300 | s9, sign-off |
+| Utilization, cells and macros over the core | 53% | 52.9% | s9, `make check-utilization` |
+| First tap after a request | 8 cycles | 7 cycles | s9, sign-off bench |
+| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | s9, sign-off bench |
+| Testbench, coverage | 90% lines and branches | 14 of 14 items; 97.6% lines, 96.7% branches | s9, sign-off |
+| Gate-level simulation | every run from four starts | 20 of 20 on the synthesized and final netlists | s9, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20; six of the seven survivors proved equal by our own proofs, the seventh argued | s9, sign-off; `make check-mutant-proofs` |
+| Hand-off views | LEF and GDS alike; Liberty within 2% | LEF 2,609.28 x 2,007.18 um, 285 pins; Liberty within 2% at all three corners | s9, `make check-views-lef`, `check-views-liberty` |
+| Power, workload | | 107.7 mW | s9, sign-off |
 
 What is closed: the specification and reference model, the testbench and its coverage, the restricted
 library and the banned-cell check, the constraints of both modes, the frozen floorplan, the power grid
 and IR drop, eight scan chains that flush on the routed netlist, the clock trunk with both clocks
 balanced and the port registers at the mean arrival, the gated trees, clock insertion and clock slew,
 setup and hold at every corner, routing, DRC, LVS and antennas, equivalence of the final netlist with
-synthesis, and the hand-off views with their own checks. What is open: 5 slew and 4 capacitance misses
-on nets that are routed much longer than placement estimates them, the mutant bar of the full draw,
-and the `rtl` check. The last two are rows whose reason starts with 'tool:', because the sign-off
-command cannot read this RTL's arrays. Release 1.0 has not been cut (see the release note).
+synthesis, the slew and capacitance limits, and the hand-off views with their own checks. What is
+open: the mutant bar of the full draw and the `rtl` check, both rows whose reason starts with 'tool:',
+because the sign-off command cannot read this RTL's arrays. Release 1.0 has not been cut (see the release note).
 
 ## Outline
 
