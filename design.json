@@ -71,7 +71,8 @@
    "+test=reset_core",
    "+test=reset_axil",
    "+test=protocol",
-   "+test=requests"
+   "+test=requests",
+   "+test=bank_race"
   ]
  },
  "spec": "doc/specification.rst",

@@ -128,6 +128,17 @@ Runs
        after it and must come whole from the old generation. The commit must come no more than 1,000
        cycles later than in the first round.
      - R9, R4
+   * - ``bank_race``
+     - Nine bursts of cell 0 alone on bank 0, with no serving cell and a window that is zero but for one
+       impulse on both antennas. Bank 0 holds zeros, and each burst meets a write of one nonzero
+       coefficient to bank 0. The write is offered at a fixed ``axil_clk`` edge and the last chip one
+       cycle later from burst to burst, so the write is taken from 6 cycles after the last chip to 2
+       cycles before it, and the burst starts on either side of the write and while it is in flight.
+       A write answered OKAY must read back and give both passes two significant taps, and one
+       answered SLVERR must leave the word at zero and give none, with OFFSET(0) and ANGLE(0) held
+       and TURN(0) at 0. Both answers must occur. Every drained chip must equal the input rotated by
+       the phasor of phase 0, (32765, 3).
+     - coefficient write against a burst start
 
 Case ``rounding`` checks the rounding of the rotation ``rot`` where it is most fragile. A single
 burst carries two unit impulses 64 chips apart in the window of both antennas (negated on antenna 1),
@@ -145,8 +156,8 @@ Results on the RTL
 ------------------
 
 Every run passes on the RTL (``LANES`` at 3) with the cases of ``tests/cases/``. The seconds are the
-CPU time of one run as sign-off builds and runs the bench (Verilator 5.046, one thread), 21.5 s for
-all ten.
+CPU time of one run as sign-off builds and runs the bench (Verilator 5.046, one thread), 9.5 s for
+all eleven.
 
 .. list-table::
    :header-rows: 1
@@ -158,45 +169,50 @@ all ten.
      - Figures
    * - ``workload``
      - 290,653
-     - 4.1
+     - 1.4
      - ``burst_cycles`` 70,460, ``tap_latency_cycles`` 7 (96 uncontended requests)
    * - ``offsets``
      - 82,003
-     - 0.9
+     - 0.4
      -
    * - ``smoothing``
      - 572,113
-     - 7.2
+     - 2.9
      -
    * - ``seeding``
      - 198,395
-     - 3.3
+     - 1.0
      -
    * - ``fullscale``
-     - 92,257
-     - 0.9
+     - 92,259
+     - 0.4
      - cases ``fullscale`` and ``rounding``
    * - ``fade``
      - 106,123
-     - 1.0
+     - 0.5
      -
    * - ``reset_core``
      - 91,761
-     - 0.9
+     - 0.4
      - one answer open when ``rst_n`` fell
    * - ``reset_axil``
      - 65,269
-     - 0.8
+     - 0.3
      - the held coefficient write was dropped
    * - ``protocol``
      - 70,899
-     - 0.7
+     - 0.3
      - one request taken while ``tap_ready`` was low
    * - ``requests``
      - 119,267
-     - 1.6
+     - 0.6
      - commit 24,213 cycles after the last chip with and without polling, one request taken every
        9.1 cycles under polling
+   * - ``bank_race``
+     - 229,595
+     - 1.1
+     - 3 writes refused, 6 accepted, 4 of them answered 14 to 18 cycles after they were taken instead
+       of 10
 
 Netlist against the RTL
 -----------------------
@@ -295,8 +311,7 @@ register bank. Both proofs must return a counterexample. A bit inverted in eleme
 reaches lane 2, and the matching must leave that pair unproven. The target fails if any of the three
 passes.
 
-Four mutants of the control draw also survive. The first three are shown by argument only. The
-fourth could be shown at the ports, but no run reaches it.
+Four mutants of the control draw also survive, and all four are shown by argument only.
 
 .. list-table::
    :header-rows: 1
@@ -313,11 +328,21 @@ fourth could be shown at the ports, but no run reaches it.
    * - ``tap_extrapolator.sv``, ``fill_turn`` stuck at 1 in ``turn_fill_done``
      - The done flag of a turn fill also pulses at the end of the fill before the commit. The
        sequencer clears the flag at the next derotation start, before it waits for it.
-   * - ``reg_bank.sv``, the ``coef_done`` arm never taken in the logic of ``drain_done_seen``
-     - A register bank that never notes a late ``coef_done`` during its drain answers SLVERR for a
-       coefficient write that was withdrawn when a new burst took its bank but that the correlator
-       had already finished. The window is the three cycles between the grant and ``coef_done``, and
-       no run starts a burst inside it.
+   * - ``reg_bank.sv``, the COEF_WAIT arm (line ``if (coef_done) begin``) never taken in the logic of
+       ``drain_done_seen``
+     - The lost arm clears the flag when a coefficient write is withdrawn, so the flag keeps what the
+       last drain left in it. That never changes an answer. A write is withdrawn for its bank only
+       when a burst starts while it waits, and a burst starts only after a commit, when the
+       correlator is idle. The correlator registers the request one cycle after it rises and then
+       performs the write even if the request is withdrawn, so ``coef_done`` always comes during the
+       drain and sets the flag anyway.
+
+The ``bank_race`` run drains four withdrawn writes in a row and does not catch this mutant, as the
+argument says. It does catch the mutant of the other arm, in which the drain never notes
+``coef_done``. With that change made by hand, the four writes are answered SLVERR although the word
+reads back with the new value and both passes find two taps, and the run fails with 14 mismatches.
+The mutant check with this run added still catches 23 of 30 and 16 of 20, and this mutant survives
+every run. With the run added, the gate-level check passed 22 of 22 on s9's synthesized and final netlists.
 
 We placed the mutants of the full draw in the netlist that the mutant check simulates, not only at
 the source lines that it names, because it names a mutant by the line of the logic that it changes.

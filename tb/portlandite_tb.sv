@@ -461,6 +461,8 @@ module portlandite_tb;
 
   // AXI4-Lite master
   bit axi_busy = 1'b0;
+  longint write_taken_cycle = 0;
+  longint write_answered_cycle = 0;
 
   task automatic axi_acquire();
     while (axi_busy)
@@ -492,6 +494,8 @@ module portlandite_tb;
         address_done = 1'b1;
       if (s_axil_wvalid && s_axil_wready)
         data_done = 1'b1;
+      if (address_done && data_done)
+        write_taken_cycle = cycle;
       @(negedge clk);
       if (address_done)
         s_axil_awvalid = 1'b0;
@@ -517,6 +521,7 @@ module portlandite_tb;
       end
     end
     response = s_axil_bresp;
+    write_answered_cycle = cycle;
     @(negedge clk);
   endtask
 
@@ -2101,6 +2106,206 @@ module portlandite_tb;
     end
   endtask
 
+  // Coefficient write against the start of a burst
+  localparam int RACE_BURSTS = 9;
+  localparam int RACE_WRITE_WAIT = 16;
+  localparam int RACE_FIRST_DELAY = 13;
+  localparam int RACE_WORD = 5;
+  localparam int RACE_IMPULSE = 10;
+  localparam logic [31:0] RACE_COEF = 32'h0000_4000;
+  localparam logic [31:0] RACE_THRESHOLD = 32'd1_000_000;
+  localparam logic [31:0] RACE_SIGNIFICANT = 32'h0002_0002;
+
+  function automatic longint clamp(input longint value, input longint low, input longint high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  // One antenna's chip after derotation by phase 0, whose phasor is (32765, 3), and the drain
+  function automatic logic [23:0] drain_at_phase_zero(input logic [23:0] chip);
+    longint stored_i;
+    longint stored_q;
+    longint rotated_i;
+    longint rotated_q;
+    stored_i = 8 * longint'($signed(chip[11:0]));
+    stored_q = 8 * longint'($signed(chip[23:12]));
+    rotated_i = clamp((stored_i * 32765 - stored_q * 3 + 16384) >>> 15, -32768, 32767);
+    rotated_q = clamp((stored_i * 3 + stored_q * 32765 + 16384) >>> 15, -32768, 32767);
+    return {12'(clamp((rotated_q + 4) >>> 3, -2048, 2047)), 12'(clamp((rotated_i + 4) >>> 3, -2048, 2047))};
+  endfunction
+
+  // Random chips around a window that is zero but for one impulse on both antennas
+  function automatic void make_race_burst(input int burst);
+    logic [47:0] chip;
+    for (int i = 0; i < CHIPS; i++) begin
+      if (i == 368 + RACE_IMPULSE)
+        chip = {12'd0, 12'd1024, 12'd0, 12'd1024};
+      else if (i >= 368 && i < 368 + 128)
+        chip = '0;
+      else
+        chip = {$urandom, $urandom};
+      case_chips[burst * CHIPS + i] = chip;
+      case_drained[burst * CHIPS + i] = {drain_at_phase_zero(chip[47:24]), drain_at_phase_zero(chip[23:0])};
+    end
+  endfunction
+
+  task automatic send_last_chip(input int burst);
+    bit reported;
+    reported = 1'b0;
+    smp_data = case_chips[burst * CHIPS + CHIPS - 1];
+    smp_last = 1'b1;
+    smp_valid = 1'b1;
+    forever begin
+      @(posedge strobe);
+      if (smp_ready)
+        break;
+      if (!reported)
+        fail($sformatf("smp_ready low at the last chip of burst %0d", burst));
+      reported = 1'b1;
+      @(negedge clk);
+    end
+    chip_cycle = cycle;
+    @(negedge clk);
+    smp_valid = 1'b0;
+    smp_last = 1'b0;
+    last_chip_cycle[burst] = chip_cycle;
+    drain_queue.push_back(burst);
+    bursts_sent = burst + 1;
+  endtask
+
+  // The write to cell 0's bank is offered at a fixed axil_clk edge and the last chip chip_delay
+  // cycles after it, so one step of the delay moves the burst start by one clk cycle
+  task automatic race_write(input int burst, input int chip_delay, output logic [1:0] response);
+    bit aborted;
+    send_chips(burst, CHIPS - 1, -1, aborted);
+    axi_acquire();
+    @(posedge axil_clk);
+    @(negedge clk);
+    fork
+      begin
+        repeat (RACE_WRITE_WAIT)
+          @(negedge clk);
+        axi_write_raw(REG_COEF + 12'(4 * RACE_WORD), RACE_COEF, 4'hF, response);
+      end
+      begin
+        repeat (chip_delay)
+          @(negedge clk);
+        send_last_chip(burst);
+      end
+    join
+    axi_release();
+  endtask
+
+  task automatic run_bank_race();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] held_offset;
+    logic [31:0] held_angle;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    longint lead;
+    int refused;
+    int accepted;
+
+    case_name = "bank_race";
+    case_bursts = RACE_BURSTS;
+    case_requests = 0;
+    flow_reset_state();
+    extend_watchdog(40000 * RACE_BURSTS + 20000);
+    drt_ready_mode = READY_RANDOM;
+    ready_percent = 80;
+
+    // Cell 0 alone on a cleared bank 0, no serving cell
+    for (int i = 0; i < 128; i++)
+      expect_write(REG_COEF + 12'(4 * i), 32'h0, 4'hF, OKAY, "bank 0 cleared");
+    expect_read(REG_COEF + 12'(4 * RACE_WORD), 32'h0, '1, "bank 0 cleared");
+    expect_write(REG_CTRL, 32'h0000_0F03, 4'hF, OKAY, "CTRL");
+    expect_write(REG_CELL + 12'h004, RACE_THRESHOLD, 4'hF, OKAY, "THRESHOLD(0)");
+    expect_write(REG_CELL, 32'h0000_2001, 4'hF, OKAY, "CELL_CFG(0)");
+    held_offset = 32'h0;
+    held_angle = 32'h0;
+    refused = 0;
+    accepted = 0;
+
+    for (int burst = 0; burst < RACE_BURSTS; burst++) begin
+      make_race_burst(burst);
+      race_write(burst, RACE_FIRST_DELAY + burst, response);
+      lead = write_taken_cycle - last_chip_cycle[burst];
+      registers_checked++;
+      if (response == OKAY)
+        accepted++;
+      else if (response == SLVERR)
+        refused++;
+      else
+        fail($sformatf("burst %0d: coefficient write answered %0d", burst, response));
+
+      // An accepted write is in the memory and in both passes, a refused one nowhere
+      expected = response == OKAY ? RACE_COEF : 32'h0;
+      axi_read(REG_COEF + 12'(4 * RACE_WORD), data, read_response);
+      registers_checked++;
+      if (read_response != OKAY || data != expected)
+        fail($sformatf("burst %0d: coefficient %0d reads 0x%08h (%0d) after a write answered %0d, expected 0x%08h",
+                       burst, RACE_WORD, data, read_response, response, expected));
+      $display("burst %0d: write taken %0d cycles after the last chip and answered %0d after %0d cycles",
+               burst, lead, response, write_answered_cycle - write_taken_cycle);
+
+      forever begin
+        axi_read(REG_BURST_COUNT, data, read_response);
+        if (data > 32'(burst))
+          break;
+        repeat (64)
+          @(negedge clk);
+      end
+      commit_cycle[burst] = cycle;
+      commits_seen = burst + 1;
+      estimates_checked++;
+      if (data != 32'(burst + 1))
+        fail($sformatf("burst %0d: BURST_COUNT %0d after its commit", burst, data));
+
+      expected = response == OKAY ? RACE_SIGNIFICANT : 32'h0;
+      for (int c = 0; c < 3; c++)
+        for (int r = 0; r < 4; r++) begin
+          axi_read(REG_CELL + 12'(32 * c + 8 + 4 * r), data, read_response);
+          estimates_checked++;
+          if (read_response != OKAY)
+            fail($sformatf("burst %0d cell %0d %s answered %0d", burst, c, estimate_name(r), read_response));
+          else if (c > 0 && data != 32'h0)
+            fail($sformatf("burst %0d: disabled cell %0d %s 0x%08h", burst, c, estimate_name(r), data));
+          else if (c == 0 && r == 3 && data != expected)
+            fail($sformatf("burst %0d: SIGNIFICANT(0) 0x%08h after a write answered %0d, expected 0x%08h",
+                           burst, data, response, expected));
+          else if (c == 0 && r == 0 && response != OKAY && data != held_offset)
+            fail($sformatf("burst %0d: OFFSET(0) 0x%08h with no significant tap, expected it held at 0x%08h",
+                           burst, data, held_offset));
+          else if (c == 0 && r == 1 && response != OKAY && data != held_angle)
+            fail($sformatf("burst %0d: ANGLE(0) 0x%08h with no significant tap, expected it held at 0x%08h",
+                           burst, data, held_angle));
+          else if (c == 0 && r == 2 && response != OKAY && data != 32'h0)
+            fail($sformatf("burst %0d: TURN(0) 0x%08h with no significant tap", burst, data));
+          if (c == 0 && r == 0)
+            held_offset = data;
+          if (c == 0 && r == 1)
+            held_angle = data;
+        end
+      axi_read(REG_STATUS, data, read_response);
+      registers_checked++;
+      if (data[4:2] != {1'b1, 2'(burst)})
+        fail($sformatf("burst %0d committed: STATUS 0x%08h, expected TAG %0d and SERVED", burst, data, burst % 4));
+
+      if (response == OKAY)
+        expect_write(REG_COEF + 12'(4 * RACE_WORD), 32'h0, 4'hF, OKAY, "coefficient cleared after the commit");
+    end
+
+    while (bursts_drained < RACE_BURSTS)
+      @(negedge clk);
+    $display("%0d coefficient writes refused and %0d accepted around the start of a burst", refused, accepted);
+    protocol_checks++;
+    if (refused == 0 || accepted == 0)
+      fail("the coefficient writes never straddled the start of a burst");
+    if (drained_checked != RACE_BURSTS * CHIPS)
+      fail($sformatf("%0d chips drained, expected %0d", drained_checked, RACE_BURSTS * CHIPS));
+    print_case_figures(1'b0);
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2118,6 +2323,7 @@ module portlandite_tb;
       "reset_axil": run_reset_axil();
       "protocol": run_protocol();
       "requests": run_requests();
+      "bank_race": run_bank_race();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (10)

@@ -55,7 +55,7 @@ balanced and the port registers at the mean arrival, the gated trees, clock inse
 setup and hold at every corner, routing, DRC, LVS and antennas, equivalence of the final netlist with
 synthesis, the slew and capacitance limits, and the hand-off views with their own checks. What is
 open: the mutant bar of the full draw and the `rtl` check, both rows whose reason starts with 'tool:',
-because the sign-off command cannot read this RTL's arrays. Release 1.0 has not been cut (see the release note).
+because the sign-off command cannot read this RTL's arrays. The testbench gained an eleventh run after s9 (`bank_race`, a coefficient write against the start of a burst). Sign-off's bench and gate-level checks pass it on s9's netlists (15 of 15 and 22 of 22 items), and the mutant counts stay at 23 of 30 and 16 of 20. Release 1.0 has not been cut (see the release note).
 
 ## Outline
 
