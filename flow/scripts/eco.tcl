@@ -64,14 +64,8 @@ if { [llength $chains] > 0 } {
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # nets that sign-off's wires still put over a limit
-# repair_design finds its violations on sign-off's parasitics but sizes and buffers from the placement
-# estimate of the same net. Where the routed net detours, the estimate is under the limit and the net is
-# left as it was: in s7, two 2-pin nets of 0.43 and 0.51 pF (5 slew misses up to 2.84 ns), three flop
-# outputs at 0.31 to 0.32 pF and an SRAM data input driven by an inv_1 (0.69 ns) went through the ECO
-# untouched. Each such net now gets a buf_8 that takes over the routed wire: at the driver, or at the
-# SRAM pin where an SRAM output drives the net or an SRAM input is its only load. The SRAM pins are held
-# 10% under their limits (64 fF and 0.5952 ns in the SRAM views at the slow corner), since one output
-# net in s7 rose from under 64 fF to 66.7 fF as the ECO routed wires beside it.
+# repair_design buffers from the placement estimate, which misses the routed detour, so such nets get a
+# buf_8 at the driver or at the SRAM pin. SRAM pins are held 10% under their limits for later coupling.
 set sram_cells [get_cells -hierarchical *u_macro]
 set sram_outputs [get_pins -of_objects $sram_cells -filter "direction==output"]
 set sram_inputs [get_pins -of_objects $sram_cells -filter "direction==input"]
