@@ -2,9 +2,11 @@ Integration notes
 =================
 
 Portlandite-CE is handed over as one flat hard block, ``portlandite``, of 2,609.28 by 2,007.18 um, with
-seven SRAM macros inside. The figures on this page are from run s5 unless they name another run. The
-candidate s7 has the same outline and pins, and its views pass the same checks. It runs on two clocks, ``clk`` at 115 MHz and ``axil_clk`` at
-57.5 MHz, and has two modes, ``func`` and ``shift``. This page gives what the chip needs around the
+seven SRAM macros inside. This page describes release 1.0, built at commit 751e3e9 by run r10
+(``make signoff RECORD=1`` from a clean clone), and every figure on it is from r10's final database and
+its views. The tables of pins, port arcs, insertion, supply stripes and scan chains are printed by
+``flow/views/integration_figures.py`` from r10's views folder. The block runs on two clocks, ``clk`` at
+115 MHz and ``axil_clk`` at 57.5 MHz, and has two modes, ``func`` and ``shift``. This page gives what the chip needs around the
 block: the views, the pins, the timing at the pins, the supplies, test and the restricted library. The
 ports and registers themselves are described in the interface document.
 
@@ -75,16 +77,15 @@ target that shows it failing on a damaged copy.
        insertion delay of both clocks
 
 The timing check measures the routed block and the view, placed in a wrapper, with the same
-script under the same conditions. In s5 every figure agreed within 1.1% at every corner, and only
-the clock-to-output of ``smp_ready`` differed by more than 1%. Views written with the output
-load of the constraints still in place were 2.2 to 2.7% late on ``s_axil_rdata[0]``, ``s_axil_bvalid``
-and ``irq`` at the slow corner, because the load was counted twice.
+script under the same conditions. In r10 every compared figure agreed within 2% at every corner, and
+all three view checks passed.
 
 Pins
 ----
 
 Signal pins are on the north, east and west edges, as the specification's floorplan places them. No
-pin is on the south edge. Positions are those of run s5, on the frozen outline.
+pin is on the south edge. There are 283 signal pins: 51 on the west edge, 103 on the east edge and 129
+on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -93,27 +94,27 @@ pin is on the south edge. Positions are those of run s5, on the frozen outline.
    * - Pins
      - Edge
      - Layer
-     - Position in s5 (um)
+     - Position in r10 (um)
    * - ``smp_*`` (51)
      - west
      - Metal3
-     - y = 643.44 to 1,364.16, between the burst-buffer pairs
+     - y = 643.44 to 1,364.16
    * - ``drt_*`` (53)
      - east
      - Metal3
-     - y = 425.04 to 512.40, south of the tap-history column
+     - y = 425.04 to 512.40
    * - ``treq_*`` (13)
      - east
      - Metal3
-     - y = 767.76 to 937.44, in the tap-history channel
+     - y = 767.76 to 937.44
    * - ``tap_*`` (37)
      - east
      - Metal3
-     - y = 1,110.48 to 1,243.20, in the tap-history channel
+     - y = 1,110.48 to 1,243.20
    * - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``
      - north
      - Metal4
-     - x = 1,290.24 to 1,319.04, above the clock spine
+     - x = 1,290.24 to 1,319.04
    * - ``s_axil_*`` (106), ``irq``
      - north
      - Metal4
@@ -130,9 +131,9 @@ The block expects ``clk`` at 115 MHz and ``axil_clk`` at 57.5 MHz from one sourc
 edge of ``axil_clk`` on a rising edge of ``clk`` at the block's pins. Paths between the two clocks are
 timed inside the block at one ``clk`` period, so the chip's clock controller must keep that phase
 relation. Both trees enter at the centre of the north edge. The ``axil_clk`` tree is delayed near its
-pin to the mean insertion of ``clk``, so paths between the two clocks see little skew. In s5 at the
-slow corner, ``axil_clk`` reaches its registers at 1.76 ns on average, 0.25 ns after the ``clk`` mean
-of 1.51 ns.
+pin to the mean insertion of ``clk``, so paths between the two clocks see little skew. At the tree
+stage of r10, on wires estimated from placement, the ``axil_clk`` mean is 1.94 ns against 1.97 ns for
+``clk``, and sign-off puts the port registers of both clocks within 0.31 ns of their clock's mean.
 
 The insertion delay from each clock pin to the registers and macro clock pins is given below, as the
 timing views carry it (``min_clock_tree_path`` and ``max_clock_tree_path``). The earliest ``clk`` sinks
@@ -142,18 +143,18 @@ are the macro clock pins, which are tapped ahead of their registers.
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Clock (run s5)
+   * - Clock (run r10)
      - Corner
      - Earliest (ns)
      - Latest (ns)
    * - ``clk``
      - slow
-     - 0.68
-     - 2.72
+     - 0.88
+     - 2.50
    * - ``clk``
      - fast
-     - 0.32
-     - 1.51
+     - 0.43
+     - 1.29
    * - ``axil_clk``
      - slow
      - 1.71
@@ -165,10 +166,14 @@ are the macro clock pins, which are tapped ahead of their registers.
 
 These figures hold no derate. The project's own check reads the final extraction at the slow corner,
 with the capacitance scaled by 1.12 as sign-off scales it and with the 5% late derate of sign-off. In
-s5 it gave 0.793 to 2.921 ns on ``clk``, against the limit of 2.7 ns, and 1.863 to 1.871 ns on
-``axil_clk``, with only the extrapolator's gated table entries over 2.7 ns. Run s7, whose gated leaves
-are regrouped by location, gives 1.009 to 2.645 ns on ``clk`` and 1.865 to 1.874 ns on ``axil_clk``,
-and the latest flop is still a table entry (``u_tap_extrapolator.g_entry[0].served_value[5]``).
+r10 it gives 1.009 to 2.681 ns on ``clk``, against the limit of 2.7 ns, and 1.865 to 1.874 ns on
+``axil_clk``. The latest flop is a table entry of the extrapolator
+(``u_tap_extrapolator.g_entry[0].served_value[5]``), 19 ps under the limit. The margin is small because
+two long clock nets lie above that flop. One is a branch net of the tree (``clknet_1_0__leaf_clktrunk_7_out``,
+0.56 pF with leaf buffers 540 um apart), and the other is the table entry's gated root (0.41 pF before
+the timing ECO). The ECO's detailed route moved a neighbouring clock wire next to the gated root at
+minimum spacing, which added 51 fF of coupling and 16 ps of delay. The record of run r10 gives the
+trace (section Clock insertion margin).
 
 ``rst_n`` and ``axil_rst_n`` may be asserted and released at any time. Each passes a two-flop
 synchronizer in its own domain, so a domain leaves reset at the second rising edge of its clock after
@@ -233,43 +238,55 @@ have no hold check.
 The timing views express the same paths from the block's clock pins. A setup or hold arc gives the time
 that data must arrive before, or stay after, the clock edge at the pin, and a clock-to-output arc the
 time from that edge to the output at a given load. The insertion delay is already inside these arcs,
-so the chip must not add it again. The worst arcs of each group in s5 are below, at a load of 10 fF.
+so the chip must not add it again. The worst arcs of each group in r10 are below, at a load of 10 fF.
+A negative setup or hold figure means that the data may change after, or must be stable before, the
+edge by that much.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Ports (run s5)
+   * - Ports (run r10)
      - Setup, slow / fast (ns)
      - Hold, slow / fast (ns)
      - Clock to output, slow / fast (ns)
    * - ``smp_*``
-     - 1.95 / 0.59
-     - 0.94 / 0.50
-     - 2.83 / 1.14
+     - 1.50 / 0.39
+     - 1.12 / 0.56
+     - 3.02 / 1.27
    * - ``drt_*``
-     - 2.35 / 0.71
-     - -0.49 / -0.06
-     - 3.19 / 1.36
-   * - ``treq_*``, ``tap_*``
-     - 2.20 / 0.72
-     - 0.59 / 0.32
-     - 2.17 / 0.95
+     - 1.81 / 0.50
+     - -0.59 / -0.03
+     - 3.24 / 1.37
+   * - ``treq_*``
+     - 1.58 / 0.39
+     - 0.94 / 0.55
+     - 2.63 / 1.13
+   * - ``tap_*``
+     - 1.88 / 0.53
+     - 0.82 / 0.50
+     - 2.31 / 1.08
+   * - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``
+     - -0.77 / -0.36
+     - no arc / no arc
+     - no arc / no arc
    * - ``s_axil_*``, ``irq``
-     - 0.08 / -0.04
+     - 0.15 / -0.02
      - 1.27 / 0.56
-     - 2.50 / 1.05
-   * - ``scan_in``, ``scan_out``
-     - 0.66 / 0.20
-     - 1.38 / 0.61
-     - 3.77 / 1.41
+     - 2.44 / 1.03
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - -0.11 / -0.20
+     - 1.05 / 0.54
+     - 2.72 / 1.12
 
-For example, ``smp_valid`` at the slow corner must arrive 1.95 ns before the next edge of ``clk`` at
-the pin, so the view lets it arrive up to 8.695 - 1.95 = 6.7 ns after the launching edge, less the
-chip's uncertainty. The block was closed for an arrival at 1.51 + 3.5 = 5.0 ns, its mean ``clk`` arrival
-in s5 plus the outside delay. Note that the inputs need up to 0.94 ns of hold after the edge at the
-pin on ``clk`` and up to 1.38 ns on ``axil_clk`` at the slow corner, because the input registers see
-the clock late. A chip register that launches these inputs from an early tree will need hold buffers.
+For example, ``smp_valid`` at the slow corner must arrive 1.50 ns before the next edge of ``clk`` at
+the pin, so the view lets it arrive up to 8.695 - 1.50 = 7.2 ns after the launching edge, less the
+chip's uncertainty. Note that the inputs need up to 1.12 ns of hold after the edge at the pin on
+``clk`` (``smp_last``) and up to 1.27 ns on ``axil_clk`` (``s_axil_wdata[12]``) at the slow corner,
+because the input registers see the clock late. A chip register that launches these inputs from an
+early tree will need hold buffers. The worst setup input of each group is its valid or ready
+(``smp_valid``, ``drt_ready``, ``treq_valid``, ``tap_ready``, ``s_axil_rready``), and the scan row's worst
+is ``scan_in[1]``. The worst arc of the clock and reset row is that of ``rst_n``.
 
 The clock-to-output arcs hold each port's latest path at their corner. Every output leaves one register
 through an output buffer, so its earliest path differs from the latest only by rise and fall, and the
@@ -281,7 +298,7 @@ Power
 -----
 
 The supply pins are the block's TopMetal1 stripes, vertical over the full height, 2.2 um wide and
-alternating between VSS and VDD every 37.8 um. There are 35 VSS stripes and 34 VDD stripes. In s5 the
+alternating between VSS and VDD every 37.8 um. There are 35 VSS stripes and 34 VDD stripes. In r10 the
 first VSS stripe is at x = 22.58 um and the first VDD stripe at x = 60.38 um. The Metal1 rails drop
 straight onto them. Metal5 stripes run east-west over the macros only and join their Metal4 supply
 pins, with VDDARRAY! on VDD.
@@ -295,17 +312,17 @@ ideal supplies at exactly those crossings, 442 on VDD and 455 on VSS.
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Rail (run s5)
+   * - Rail (run r10)
      - Drop (mV)
      - Drop (% of 1.2 V)
      - Limit (%)
    * - VDD
-     - 1.46
+     - 1.49
      - 0.12
      - 3
    * - VSS
-     - 1.08
-     - 0.09
+     - 1.15
+     - 0.10
      - 3
 
 A different strap plan changes the drop, and the chip's own drop adds to ours, so the 3% is shared
@@ -328,7 +345,7 @@ Test
    :header-rows: 1
    :widths: 30 30 40
 
-   * - Chains (run s5)
+   * - Chains (run r10)
      - Clock
      - Length (flops)
    * - 0 to 2, 4 to 6
@@ -367,16 +384,14 @@ banned cell or on a file it cannot read.
 Open items
 ----------
 
-- The figures marked s5 come from a run that did not close sign-off. Seven nets of the ``clk`` trunk
-  (``clktrunk_*_out``) are open in the routed layout, with 20 minimum-area violations on Metal4 and
-  Metal5 on the same nets, so the extraction behind the timing views and the SPEF has no or only
-  partial parasitics on them. The insertion delays and port arcs above leave out the wire of those
-  nets and are likely to read early.
-- Hold is missed in s5 by up to 0.15 ns at the fast corner (52 endpoints between the extrapolator's table
-  entries) and by 0.08 ns at the slow corner from ``scan_in[7]``.
-- The ``clk`` insertion delay of s5 is over the limit of 2.7 ns on the extrapolator's gated table
-  entries, whose clock pins also exceed the slew limit at the typical corner (487 ps against 150 ps,
-  47 pins).
+- The block is not signed off. Release 1.0 (r10) ended SIGNOFF OPEN with 28 checks passed. The
+  ``rtl`` check, the formal comparison of the final netlist with the RTL, cannot read this RTL, and
+  the ``mutants`` check catches 23 of 30 mutants where 26 are needed, because its prover cannot set
+  aside survivors that change no output. Both are limits of the sign-off command on the RTL of this
+  release. The lockstep simulation of the RTL and the final netlist (six runs, at every ``clk`` edge)
+  and our own mutant proofs stand in, and neither is a proof of the netlist.
+- The ``clk`` insertion is 19 ps under its limit on the extrapolator's table entries, for the reasons
+  given under Clocks and resets.
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is timed by neither mode.
 - The timing views cover the functional mode only. In shift the chip times the scan ports against the
   netlist and SPEF with the shift constraints.

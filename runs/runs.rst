@@ -5,7 +5,7 @@ One row for each run that decided something. Setup and hold are at the slow corn
 constraints. Rows before routing come from OpenSTA on the run's database with wires estimated from
 placement (at global route, from the repair's own report on global-route wires), and routed rows from ``signoff run`` on extracted parasitics. Area is standard-cell area
 without fill. ``runs/layout.png`` is rendered by ``flow/layout_picture.py`` from the DEF of the routed
-database of s9, after its ECO.
+database of r10 (release 1.0), after its ECO, with the standard cells shaded by unit.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +270,13 @@ database of s9, after its ECO.
      - clean
      - 1,737,125
      - 20
+   * - r10, release 1.0 at 751e3e9
+     - f2e374b
+     - GDS, ECO and sign-off run (OPEN, only tool rows); release run
+     - +0.087
+     - 0.0
+     - +0.095
+     - 0
+     - clean
+     - 1,737,125
+     - 21

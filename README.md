@@ -10,52 +10,57 @@ channel taps are served to the joint detector with a Doppler ramp per segment. T
 level, `portlandite`, on IHP SG13G2 with the yield-approved cell list, at 115 MHz, with seven SRAM
 macros.
 
-![Routed design, run s9 after its timing ECO](runs/layout.png)
+![Routed design of release 1.0 (run r10) after its timing ECO, standard cells shaded by unit](runs/layout.png)
 
-The block is **not signed off**. The closing run s9 is `make signoff RECORD=1` from a clean clone at
-commit 3d9c567, with no stage carried over: every stage to a routed GDS, the timing ECO, the project's
-own checks, `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast corners, and
-the hand-off views with their checks (runs/20). It ended **SIGNOFF OPEN**: 28 checks passed, and only
-the `mutants` and `rtl` checks are open, which the sign-off command cannot judge on this RTL (their
-pending rows start with 'tool:'). Setup and hold are met in both modes at every corner, the clock and
-electrical checks pass, and routing, DRC, LVS, antennas and IR drop are clean. Every one of the
-project's own checks passes. `runs/signoff.csv` holds s9's figures.
+Release 1.0 is commit 751e3e9, built by run r10: `make signoff RECORD=1` from a clean clone at that
+commit, with no stage carried over. It covers every stage to a routed GDS, the timing ECO, the
+project's own checks, `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast
+corners, and the hand-off views with their checks (runs/21). The block is **not signed off**. The
+verdict is **SIGNOFF OPEN**, with 28 checks passed. The two open checks, `mutants` and `rtl`, are
+limits of the sign-off command on this RTL, and their pending rows start with 'tool:'. The release run
+(`signoff run --release` on r10's database) ended SIGNOFF FAIL with 29 checks passed, and the only items that failed are the same two rows,
+since a release run admits nothing open. Setup and hold are met in both modes at
+every corner, the clock and electrical checks pass, and routing, DRC, LVS, antennas and IR drop are
+clean. Every one of the project's own checks passes. `runs/signoff.csv` holds r10's figures, which
+are s9's to the last digit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow / typical / fast | 0 ns | +0.087 / +1.88 / +2.75 ns | s9, sign-off |
-| Setup, shift, slow corner | 0 ns | +28.0 ns | s9, sign-off |
-| Hold, func, slow / typical / fast | 0 ns | +0.095 / +0.070 / +0.045 ns | s9, sign-off |
-| Hold, shift, slow / typical / fast | 0 ns | +0.244 / +0.120 / +0.045 ns | s9, sign-off |
-| Clock insertion delay, slow corner | 2.7 ns | 2.681 ns worst flop (`clk`); 1.874 ns (`axil_clk`) | s9, `make check-clock-insertion` on the final extraction scaled by 1.12 |
-| Port registers from the mean clock arrival | 0.5 ns | 0.31 ns (`clk`), 0.004 ns (`axil_clk`) | s9, sign-off |
-| Clock pin slew, typical corner | 150 ps | 63 ps | s9, sign-off |
-| Slew, capacitance, fanout misses, every corner | none | none (worst 0.519 ns against 0.595, 62.8 fF against 64, at SRAM pins) | s9, sign-off |
-| Opens, shorts | none | none | s9, sign-off `routing` and `lvs` |
-| Static IR drop per rail | 3% | 0.12% (1.49 mV) | s9, sign-off |
-| DRC, antennas | clean | clean | s9, sign-off |
-| Banned cells | none in any view | none in the synthesized, scan-inserted, placed, post-tree, routed and final netlists, the GDS and the hand-off views | s9, `make check-banned` and `check-views-banned` |
-| Scan chains | flush | 8 chains, 11,385 flops, 25,984 shifts at 40 ns on the final netlist | s9, `make check-scan` |
-| Final netlist against the RTL | equal | equal in six testbench runs at every `clk` edge | s9, `make check-rtl-lockstep` |
-| Cells | planned about 82,000, ceiling 164,000 | 82,359 logic cells after synthesis; 107,079 in the final layout | s9, sign-off |
-| Die | at most 5,237,300 um2, aspect 1.295 to 1.305 | 5,237,295 um2, 1.300 | s9, sign-off |
-| Utilization, cells and macros over the core | 53% | 52.9% | s9, `make check-utilization` |
-| First tap after a request | 8 cycles | 7 cycles | s9, sign-off bench |
-| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | s9, sign-off bench |
-| Testbench, coverage | 90% lines and branches | 14 of 14 items; 97.6% lines, 96.7% branches | s9, sign-off |
-| Gate-level simulation | every run from four starts | 20 of 20 on the synthesized and final netlists | s9, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20; six of the seven survivors proved equal by our own proofs, the seventh argued | s9, sign-off; `make check-mutant-proofs` |
-| Hand-off views | LEF and GDS alike; Liberty within 2% | LEF 2,609.28 x 2,007.18 um, 285 pins; Liberty within 2% at all three corners | s9, `make check-views-lef`, `check-views-liberty` |
-| Power, workload | | 107.7 mW | s9, sign-off |
+| Setup, func, slow / typical / fast | 0 ns | +0.087 / +1.88 / +2.75 ns | r10, sign-off |
+| Setup, shift, slow corner | 0 ns | +28.0 ns | r10, sign-off |
+| Hold, func, slow / typical / fast | 0 ns | +0.095 / +0.070 / +0.045 ns | r10, sign-off |
+| Hold, shift, slow / typical / fast | 0 ns | +0.244 / +0.120 / +0.045 ns | r10, sign-off |
+| Clock insertion delay, slow corner | 2.7 ns | 2.681 ns worst flop (`clk`); 1.874 ns (`axil_clk`) | r10, `make check-clock-insertion` on the final extraction scaled by 1.12 |
+| Port registers from the mean clock arrival | 0.5 ns | 0.31 ns (`clk`), 0.004 ns (`axil_clk`) | r10, sign-off |
+| Clock pin slew, typical corner | 150 ps | 63 ps | r10, sign-off |
+| Slew, capacitance, fanout misses, every corner | none | none (worst 0.519 ns against 0.595, 62.8 fF against 64, at SRAM pins) | r10, sign-off |
+| Opens, shorts | none | none | r10, sign-off `routing` and `lvs` |
+| Static IR drop per rail | 3% | 0.12% (1.49 mV) | r10, sign-off |
+| DRC, antennas | clean | clean | r10, sign-off |
+| Banned cells | none in any view | none in the synthesized, scan-inserted, placed, post-tree, routed and final netlists, the GDS and the hand-off views | r10, `make check-banned` and `check-views-banned` |
+| Scan chains | flush | 8 chains, 11,385 flops, 25,984 shifts at 40 ns on the final netlist | r10, `make check-scan` |
+| Final netlist against the RTL | equal | equal in six testbench runs at every `clk` edge | r10, `make check-rtl-lockstep` |
+| Cells | planned about 82,000, ceiling 164,000 | 82,359 logic cells after synthesis; 107,079 in the final layout | r10, sign-off |
+| Die | at most 5,237,300 um2, aspect 1.295 to 1.305 | 5,237,295 um2, 1.300 | r10, sign-off |
+| Utilization, cells and macros over the core | 53% | 52.9% | r10, `make check-utilization` |
+| First tap after a request | 8 cycles | 7 cycles | r10, sign-off bench |
+| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | r10, sign-off bench |
+| Testbench, coverage | 90% lines and branches | 15 of 15 items; 97.9% lines, 97.0% branches | r10, sign-off |
+| Gate-level simulation | every run from four starts | 22 of 22 on the synthesized and final netlists | r10, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20; six of the seven survivors proved equal by our own proofs, the seventh argued | r10, sign-off; `make check-mutant-proofs` |
+| Hand-off views | LEF and GDS alike; Liberty within 2% | LEF 2,609.28 x 2,007.18 um, 285 pins; Liberty within 2% at all three corners | r10, `make check-views-lef`, `check-views-liberty` |
+| Power, workload | | 107.7 mW | r10, sign-off |
 
-What is closed: the specification and reference model, the testbench and its coverage, the restricted
-library and the banned-cell check, the constraints of both modes, the frozen floorplan, the power grid
-and IR drop, eight scan chains that flush on the routed netlist, the clock trunk with both clocks
-balanced and the port registers at the mean arrival, the gated trees, clock insertion and clock slew,
-setup and hold at every corner, routing, DRC, LVS and antennas, equivalence of the final netlist with
-synthesis, the slew and capacitance limits, and the hand-off views with their own checks. What is
-open: the mutant bar of the full draw and the `rtl` check, both rows whose reason starts with 'tool:',
-because the sign-off command cannot read this RTL's arrays. The testbench gained an eleventh run after s9 (`bank_race`, a coefficient write against the start of a burst). Sign-off's bench and gate-level checks pass it on s9's netlists (15 of 15 and 22 of 22 items), and the mutant counts stay at 23 of 30 and 16 of 20. Release 1.0 has not been cut (see the release note).
+What is closed in release 1.0: the specification and reference model, the testbench and its
+coverage, the restricted library and the banned-cell check, the constraints of both modes, the frozen
+floorplan, the power grid and IR drop, eight scan chains that flush on the routed netlist, the clock
+trunk with both clocks balanced and the port registers at the mean arrival, the gated trees, clock
+insertion and clock slew, setup and hold at every corner, routing, DRC, LVS and antennas, equivalence
+of the final netlist with synthesis, the slew and capacitance limits, and the hand-off views with their
+own checks. What is open: the `rtl` check and the mutant bar of the full draw. For `rtl`, the lockstep
+simulation of the RTL and the final netlist stands in. For `mutants`, our own proofs of six survivors
+stand in, and the seventh is argued. The `clk` insertion passes with 19 ps to spare, and runs/21
+traces that margin.
 
 ## Outline
 
