@@ -352,6 +352,56 @@ before the rounding by 2^15, so it shows in only about one answer part in 8,000,
 had hit one. Case ``rounding`` puts every answer next to a rounding step, and the ``fullscale`` run
 now fails with this mutant on 39 answers.
 
+Arrays as registers
+~~~~~~~~~~~~~~~~~~~
+
+After release 1.0 every unpacked array of the RTL was written as a packed array, and the two arctangent
+case tables of the CORDICs as constant tables. ``read_slang`` followed by ``proc`` now gives no memory
+cell for the whole design, against 17 memories (288 read and write ports) before, so the sign-off
+prover can model every survivor. Synthesis already read the arrays as registers
+(``--no-implicit-memories``), with element 0 in the top bits. In the packed form element 0 is in the
+bottom bits, so the synthesized netlist numbers those register bits the other way round. It has
+173,204 cells against 173,438, the same 11,385 flops, and 0.01% less area without buffers.
+
+Sign-off's ``rtl`` check, run on the restyled RTL against the final database of s9 (whose layout
+stages are release 1.0's, checksum for checksum), passed with 6 of 6 items. So the restyle is proved
+equal to the netlist of release 1.0 with ``scan_en`` and ``test_mode`` low. The testbench passes 15 of
+15 items, and ``make check-mutant-proofs`` still proves its six mutants.
+
+The mutant check draws its mutants by location in the logic, so the new text moved most of the draw.
+It now catches 26 of 30 over all modules, with two more proved equal by its own prover (12 and 15, the
+``vector_cordic`` and ``burst_buffers`` mutants of our proofs), and 18 of 20 in control logic, with two
+proved equal (90 and 97, the two ``coef_done`` mutants of the register bank). The two ``coef_shift``
+mutants of the old draw are no longer drawn. These mutants survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Mutant
+     - Change
+     - Standing
+   * - 0
+     - ``phasor_cordic.sv`` line 118, bit 1 of the ``y_pipe[i-1]`` operand of a stage's subtraction
+       stuck at 0 (named ``y_pipe[1]``)
+     - The form of our stage-1 proof, but the stage it falls in was not traced, and sign-off's
+       prover did not prove it
+   * - 4
+     - ``correlator.sv`` line 168, ``derot_write_word[0]`` inverted
+     - Argued above, not proved
+   * - 14
+     - ``axil_slave.sv`` line 105, the ``ACCEPT_READ`` match
+     - Proved by our proof under the AXI4-Lite rule that ARADDR holds until ARREADY
+   * - 29
+     - ``freq_estimator.sv`` line 237, ``product[3]`` stuck at 0
+     - New in this draw. Not analysed, and no test yet catches it
+   * - 91
+     - ``sequencer.sv`` line 279, the ``RAMPS_HIGH`` match stuck at 1
+     - Argued above
+   * - 100
+     - ``tap_extrapolator.sv`` line 718, ``fill_turn`` stuck at 1
+     - Argued above
+
 What the bench leaves out
 -------------------------
 

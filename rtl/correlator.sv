@@ -393,7 +393,7 @@ module correlator #(
         logic final_block;
     } read_tag_t;
 
-    read_tag_t read_tag [READ_DELAY];
+    read_tag_t [READ_DELAY-1:0] read_tag;
     read_tag_t issue_tag;
 
     always_comb begin
@@ -453,18 +453,23 @@ module correlator #(
     // The shift register only carries the coefficients from lane to lane.
     // Every lane loads its own operand register from it while the lane is
     // busy, and the lane's valid flag for the next cycle is that load enable.
-    logic        coef_next [LANES];
-    logic        coef_valid [LANES];
-    logic        coef_rotate [LANES];
-    logic        coef_first [LANES];
-    logic        coef_last [LANES];
-    logic        coef_final [LANES];
-    logic [31:0] coef_shift [LANES];
-    logic [31:0] lane_coef [LANES];
-    logic        phasor_valid;
-    logic [15:0] phasor_cos;
-    logic [15:0] phasor_sin;
+    logic [LANES-1:0]       coef_next;
+    logic [LANES-1:0]       coef_valid;
+    logic [LANES-1:0]       coef_rotate;
+    logic [LANES-1:0]       coef_first;
+    logic [LANES-1:0]       coef_last;
+    logic [LANES-1:0]       coef_final;
+    // The last lane passes no coefficient on.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LANES-1:0][31:0] coef_shift;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [LANES-1:0][31:0] lane_coef;
+    logic                   phasor_valid;
+    logic [15:0]            phasor_cos;
+    logic [15:0]            phasor_sin;
 
+    // Position 0 never takes the branches that read position - 1.
+    /* verilator lint_off SELRANGE */
     for (genvar position = 0; position < LANES; position++) begin : g_coef
         if (position == 0) begin : g_first
             assign coef_next[position] = derot_mode ? phasor_valid : data_tag.coef;
@@ -523,6 +528,7 @@ module correlator #(
             end
         end
     end
+    /* verilator lint_on SELRANGE */
 
     // Phasors for derotation
     // The offset and the window centre are sampled in every cycle, so the
@@ -550,14 +556,14 @@ module correlator #(
 
     // Lanes
     // Nets, since every lane drives its own element.
-    wire [LANES-1:0] result_valid;
-    wire [79:0]      result_half1 [LANES];
-    wire [79:0]      result_half2 [LANES];
+    wire [LANES-1:0]        result_valid;
+    wire [LANES-1:0][79:0]  result_half1;
+    wire [LANES-1:0][79:0]  result_half2;
 
     // Only lanes 0 and 1 derotate.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [LANES-1:0] rotated_valid;
-    wire [31:0]      rotated [LANES];
+    wire [LANES-1:0]        rotated_valid;
+    wire [LANES-1:0][31:0]  rotated;
     /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -729,7 +735,7 @@ module correlator #(
         end
     endfunction
 
-    shifted_part_t shifted_parts [4];
+    shifted_part_t [3:0] shifted_parts;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -758,11 +764,11 @@ module correlator #(
     // multiplexer of its 64 flip-flops.
     localparam int POINTER_BITS = 4;
 
-    logic [POINTER_BITS-1:0] write_pointer;
-    logic [POINTER_BITS-1:0] read_pointer;
-    logic [POINTER_BITS:0]   queue_count;
-    logic [63:0]             queue_entry [QUEUE_DEPTH];
-    logic                    queue_pop;
+    logic [POINTER_BITS-1:0]      write_pointer;
+    logic [POINTER_BITS-1:0]      read_pointer;
+    logic [POINTER_BITS:0]        queue_count;
+    logic [QUEUE_DEPTH-1:0][63:0] queue_entry;
+    logic                         queue_pop;
 
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
         logic entry_clk;

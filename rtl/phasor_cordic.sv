@@ -36,10 +36,18 @@ module phasor_cordic (
         endcase
     endfunction
 
-    logic                    valid_pipe [ITERATIONS];
-    logic signed [16:0]      x_pipe [ITERATIONS];
-    logic signed [16:0]      y_pipe [ITERATIONS];
-    logic signed [15:0]      z_pipe [ITERATIONS];
+    // Element selects of a packed array are signed only when the element type
+    // is, so the stages use signed typedefs to keep the shifts and compares signed.
+    typedef logic signed [16:0] coordinate_t;
+    typedef logic signed [15:0] residual_t;
+
+    logic [ITERATIONS-1:0]        valid_pipe;
+    coordinate_t [ITERATIONS-1:0] x_pipe;
+    coordinate_t [ITERATIONS-1:0] y_pipe;
+    // The last stage's residual is not used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    residual_t [ITERATIONS-1:0]   z_pipe;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     logic signed [16:0]      x_start;
     logic signed [16:0]      y_start;

@@ -23,24 +23,13 @@ module phasor_cordic_serial (
     logic signed [17:0] y_shifted;
     logic signed [15:0] step_angle;
 
-    always_comb begin
-        case (iteration)
-            4'd0: step_angle = 16'sd8192;
-            4'd1: step_angle = 16'sd4836;
-            4'd2: step_angle = 16'sd2555;
-            4'd3: step_angle = 16'sd1297;
-            4'd4: step_angle = 16'sd651;
-            4'd5: step_angle = 16'sd326;
-            4'd6: step_angle = 16'sd163;
-            4'd7: step_angle = 16'sd81;
-            4'd8: step_angle = 16'sd41;
-            4'd9: step_angle = 16'sd20;
-            4'd10: step_angle = 16'sd10;
-            4'd11: step_angle = 16'sd5;
-            4'd12: step_angle = 16'sd3;
-            default: step_angle = 16'sd1;
-        endcase
-    end
+    // arctangent steps by iteration, 15 down to 0
+    localparam logic [15:0][15:0] STEP_ANGLES = {
+        16'd1,   16'd1,   16'd1,    16'd3,    16'd5,    16'd10,   16'd20,   16'd41,
+        16'd81,  16'd163, 16'd326,  16'd651,  16'd1297, 16'd2555, 16'd4836, 16'd8192
+    };
+
+    assign step_angle = STEP_ANGLES[iteration];
 
     assign x_shifted = x >>> iteration;
     assign y_shifted = y >>> iteration;

@@ -121,9 +121,9 @@ module tap_extrapolator (
     logic [2:0]  data_shift;
     logic [1:0]  data_tag;
     logic        data_last;
-    logic [31:0] data_pick [6];
+    logic [5:0][31:0] data_pick;
     logic [63:0] smooth_word;
-    logic [31:0] cell_pick [6];
+    logic [5:0][31:0] cell_pick;
     logic        smooth_valid;
     logic        smooth_zero;
     logic [1:0]  smooth_tag;
@@ -151,9 +151,9 @@ module tap_extrapolator (
     logic        answer_push;
     logic        output_free;
     logic        beat_sent;
-    logic [31:0] fifo_data [FIFO_DEPTH];
-    logic        fifo_last [FIFO_DEPTH];
-    logic [1:0]  fifo_tag [FIFO_DEPTH];
+    logic [FIFO_DEPTH-1:0][31:0] fifo_data;
+    logic [FIFO_DEPTH-1:0]       fifo_last;
+    logic [FIFO_DEPTH-1:0][1:0]  fifo_tag;
     logic [2:0]  fifo_write_pointer;
     logic [2:0]  fifo_read_pointer;
     logic [2:0]  fifo_count;
@@ -164,9 +164,9 @@ module tap_extrapolator (
     fill_state_t fill_state;
     logic        fill_turn;
     logic [2:0]  fill_mask;
-    logic [31:0] ramp [3];
+    logic [2:0][31:0] ramp;
     logic [9:0]  centre;
-    logic [15:0] turn_offset [3];
+    logic [2:0][15:0] turn_offset;
     logic [1:0]  send_cell;
     logic [2:0]  send_segment;
     logic [3:0]  send_step;
@@ -199,9 +199,9 @@ module tap_extrapolator (
     logic        receive_turn;
     logic        receive_table;
     logic        receive_last;
-    logic [31:0] bank_served [ENTRIES];
-    logic [31:0] bank_turned [ENTRIES];
-    logic [31:0] turn_phasor [3];
+    logic [ENTRIES-1:0][31:0] bank_served;
+    logic [ENTRIES-1:0][31:0] bank_turned;
+    logic [2:0][31:0]         turn_phasor;
 
     // Served generation
 

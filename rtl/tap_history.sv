@@ -103,11 +103,11 @@ module tap_history (
     logic [2:0]  wait_count;
     logic [2:0]  wait_count_next;
 
-    logic [1:0]  queue_mode [QUEUE_DEPTH];
-    logic [1:0]  queue_cell [QUEUE_DEPTH];
-    logic        queue_antenna [QUEUE_DEPTH];
-    logic [6:0]  queue_index [QUEUE_DEPTH];
-    logic [31:0] queue_value [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0][1:0]  queue_mode;
+    logic [QUEUE_DEPTH-1:0][1:0]  queue_cell;
+    logic [QUEUE_DEPTH-1:0]       queue_antenna;
+    logic [QUEUE_DEPTH-1:0][6:0]  queue_index;
+    logic [QUEUE_DEPTH-1:0][31:0] queue_value;
     logic [2:0]  queue_write_pointer;
     logic [7:0]  queue_next_select;
     logic [3:0]  queue_count;

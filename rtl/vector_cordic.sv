@@ -123,24 +123,13 @@ module vector_cordic (
     logic [15:0]        z_step;
     logic [15:0]        angle_step;
 
-    always_comb begin
-        case (iteration)
-            4'd0: angle_step = 16'd8192;
-            4'd1: angle_step = 16'd4836;
-            4'd2: angle_step = 16'd2555;
-            4'd3: angle_step = 16'd1297;
-            4'd4: angle_step = 16'd651;
-            4'd5: angle_step = 16'd326;
-            4'd6: angle_step = 16'd163;
-            4'd7: angle_step = 16'd81;
-            4'd8: angle_step = 16'd41;
-            4'd9: angle_step = 16'd20;
-            4'd10: angle_step = 16'd10;
-            4'd11: angle_step = 16'd5;
-            4'd12: angle_step = 16'd3;
-            default: angle_step = 16'd1;
-        endcase
-    end
+    // arctangent steps by iteration, 15 down to 0
+    localparam logic [15:0][15:0] ANGLE_STEPS = {
+        16'd1,   16'd1,   16'd1,    16'd3,    16'd5,    16'd10,   16'd20,   16'd41,
+        16'd81,  16'd163, 16'd326,  16'd651,  16'd1297, 16'd2555, 16'd4836, 16'd8192
+    };
+
+    assign angle_step = ANGLE_STEPS[iteration];
 
     always_ff @(posedge datapath_clk) begin
         case (state)

@@ -62,15 +62,16 @@ for path in sources + MODELS + [LIBERTY]:
     if not os.path.isfile(path):
         fail(f"{path} is missing")
 
-# Icarus 13 stops on a member select of an unpacked array of packed structs
-# (correlator), so the RTL goes through the flow's front end into one flat
-# module first. Branches then become ?: muxes, which are more pessimistic than
-# if statements about an unknown select.
+# The RTL goes through the flow's front end into one flat module first, since
+# Icarus 13 does not take every construct of it. Branches then become ?: muxes,
+# which are more pessimistic than if statements about an unknown select, and
+# bit-wise muxes from writes into packed arrays become gates, since Icarus has
+# no model of $bwmux.
 flat = os.path.join(build, "portlandite_flat.v")
 script = (f"read_liberty -lib {LIBERTY}; read_verilog -lib -DFUNCTIONAL {' '.join(MACROS)}; "
           f"read_slang --top portlandite {' '.join(sources)}; hierarchy -top portlandite; "
-          f"write_verilog -noattr {flat}")
-run(["yosys", "-m", "slang", "-q", "-p", script], os.path.join(build, "yosys.log"))
+          f"bwmuxmap; write_verilog -noattr {flat}")
+run(["yosys", "-q", "-p", script], os.path.join(build, "yosys.log"))
 
 run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xprop_tb", "-o", os.path.join(build, "xprop.vvp"),
      flat, os.path.join(CHECKS_DIR, "xprop_tb.sv"), *MODELS], os.path.join(build, "iverilog.log"))

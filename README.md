@@ -62,6 +62,21 @@ simulation of the RTL and the final netlist stands in. For `mutants`, our own pr
 stand in, and the seventh is argued. The `clk` insertion passes with 19 ps to spare, and runs/21
 traces that margin.
 
+## After release 1.0
+
+Main carries the RTL of release 1.1, which is not yet laid out. Every unpacked array of the RTL is
+now a packed array, and the CORDICs' arctangent tables are constant tables, so `read_slang` gives the
+sign-off command registers where it gave memories. Nothing else in the RTL changed. Sign-off's `rtl`
+check passes on this RTL against the final database of s9, whose layout stages are release 1.0's
+checksum for checksum, so the restyle is proved equal to the delivered netlist (with `scan_en` and
+`test_mode` low). Its `mutants` check now passes with 26 of 30 and 18 of 20 caught, its own prover
+setting aside two mutants of each draw. Both pending rows are therefore dropped, and `signoff/pending`
+is empty. The testbench passes 15 of 15 items on it, the four-state check passes, and our mutant proofs
+still hold (runs/22). One new survivor (`product[3]` in the frequency estimator) has no test yet.
+Synthesis now numbers the bits of the former arrays the other way round, so its netlist is not 1.0's
+(173,204 cells against 173,438, the same 11,385 flops), and a full run at one commit is still needed
+for release 1.1. Until then release 1.0 is the release of record.
+
 ## Outline
 
 The outline was fixed at RTL freeze by `flow/floorplan.py --cell-area 1745480 --extrapolator-area
@@ -85,20 +100,16 @@ the only sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosy
 the IHP SG13G2 PDK in `$PDK_ROOT`, Verilator and Icarus Verilog, KLayout's Python module, and Python 3
 with NumPy and pytest.
 
-The sign-off command's `rtl` check cannot read this RTL: `read_slang` leaves the table arrays as
-memories that it does not model, and its `read_verilog` fallback stops at a SystemVerilog cast. The
-check stays open in `signoff/pending` with a reason that starts with 'tool:'. The project's
-`make check-rtl-lockstep` stands in for it: six short testbench runs drive the RTL and `6_final.v` side
-by side, in functional mode, and every output port is compared at every `clk` edge (the derotated
-stream's data only while `drt_valid` is high, and `scan_out` not at all, since the RTL ties it low). It
-is zero-delay and two-state, so it proves nothing about timing or unknown values, and it is a
-simulation, not a proof.
-
-The same limit holds for the `mutants` check. Its prover cannot read the arrays either, so it cannot
-set aside survivors that change no output, and that row also starts with 'tool:'. The project's
-`make check-mutant-proofs` stands in: Yosys proves six of the seven survivors of the full draw equal to
-the RTL at every output, and the seventh (`derot_write_word[0]` in the correlator) is argued in the
-verification document, not proved.
+In release 1.0 the sign-off command's `rtl` check could not read the RTL: `read_slang` left the table
+arrays as memories that it does not model, and its `read_verilog` fallback stopped at a SystemVerilog
+cast. The project's `make check-rtl-lockstep` stood in for it: six short testbench runs drive the RTL
+and `6_final.v` side by side, in functional mode, and every output port is compared at every `clk`
+edge (the derotated stream's data only while `drt_valid` is high, and `scan_out` not at all, since the
+RTL ties it low). It is zero-delay and two-state, so it proves nothing about timing or unknown values,
+and it is a simulation, not a proof. The same limit held for the `mutants` check, whose prover could
+not set aside survivors that change no output, and `make check-mutant-proofs` stood in with proofs of
+six of the seven survivors. On the RTL after 1.0 both checks read the design themselves, and the two
+own checks are kept beside them.
 
 ## Use
 
