@@ -168,6 +168,12 @@ the ECO logs of s9 and r10. The setup repair that follows left every one of them
 so the result is the one that runs/19 describes, but the buffers were not protected as that record
 says. The script is unchanged in release 1.0.
 
+After the release the ECO finds its buffers by the prefix ``eco_drive_`` and stops if it does not
+find all of them. Trial t3 ran the changed ECO on r10's ``eco_in.odb`` with r10's parasitics at four
+threads. It printed no STA-0349 warning, held all 17 buffers, and its log up to the reroute was r10's
+line for line (setup +0.055 ns and hold +0.050 ns on its own estimate, 404 instances added, 913 nets to
+route again). It was stopped before its detailed route, so it has no sign-off figures.
+
 What was not done
 -----------------
 

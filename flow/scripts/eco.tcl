@@ -128,7 +128,6 @@ foreach entry $over_pins {
 }
 set dbu [$block getDbUnitsPerMicron]
 set index 0
-set drive_buffers {}
 dict for {name at} $over_nets {
   set box [$at getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
@@ -140,12 +139,16 @@ dict for {name at} $over_nets {
   }
   insert_buffer -net $sta_net -buffer_cell sg13g2_buf_8 -location [list $x $y] \
     -buffer_name eco_drive_$index
-  lappend drive_buffers eco_drive_$index
   incr index
 }
 puts "ECO: $index nets over a limit on sign-off's wires given a buf_8"
+# insert_buffer appends a number to the name it is given, so the buffers are found by prefix.
+set drive_buffers [get_cells -quiet eco_drive_*]
+if { [llength $drive_buffers] != $index } {
+  error "ECO: [llength $drive_buffers] of $index drive buffers found"
+}
 if { $index > 0 } {
-  set_dont_touch [get_cells $drive_buffers]
+  set_dont_touch $drive_buffers
 }
 
 # Setup repair sizes, swaps and clones only. With buffering allowed it built the chains removed above on
@@ -153,7 +156,7 @@ if { $index > 0 } {
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 if { $index > 0 } {
-  unset_dont_touch [get_cells $drive_buffers]
+  unset_dont_touch $drive_buffers
 }
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
