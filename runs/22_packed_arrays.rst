@@ -99,7 +99,66 @@ the other way round and ABC gives a slightly different result.
      - 1,227,507 um2
      - 1,227,391 um2
 
-No layout was built from this netlist. Release 1.1 needs one full run at one commit.
+Layout trial g11
+----------------
+
+g11 is a clean clone at f51491e, run to the tree stage and then through global route. Its first tree
+step stopped in ``macro_clock_tap.tcl``:
+
+.. code-block:: text
+
+   macro clock tap: u_burst_buffers.u_buf0_ant0.u_macro/A_CLK cannot be tapped 0.40 ns ahead of its
+   capture registers (1.871 ns)
+
+The tree had already clocked that pin at 1.279 ns, 0.59 ns ahead of its registers, and the script only
+looks for taps further up the pin's chain, which are earlier still. In release 1.0 every pin found a
+tap within 0.3 ns of its target, so the case never arose. A pin that already leads by the target, within
+the 0.1 ns tolerance, now stays where the tree put it. Release 1.0 would build the same tree with this
+change, since the new branch is taken only where the old script stopped. In g11 the four burst-buffer
+pins stay at 0.59 to 0.66 ns of lead and the other three are moved as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, wires from placement
+     - Release 1.0 (r10)
+     - g11
+   * - Logic cells without ABC buffers
+     - 82,359
+     - 82,340
+   * - Setup WNS after the tree's repair
+     - +0.052 ns
+     - +0.018 ns
+   * - Hold buffers of the tree's repair
+     - 1,220
+     - 1,173
+   * - Own insertion check, ``clk`` worst flop
+     - 2.467 ns (on s9's tree database, which has r10's checksum)
+     - 2.436 ns
+
+At global route, after the flow's repair there, on global-route wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Release 1.0 (r10)
+     - g11
+   * - Overflow, gcells
+     - 3 (Metal3 1, Metal5 2)
+     - 0
+   * - Wire length
+     - 7,970,155 um
+     - 7,942,305 um
+   * - Setup WNS, TNS after the repair
+     - +0.001 ns, 0.0
+     - -0.065 ns, -0.1 ns (one endpoint)
+
+The one endpoint is ``u_tap_extrapolator.u_rotate.product_ic_high[22]``. Release 1.0 gained 0.086 ns
+from global route to sign-off, so the new netlist is expected to close, but that was not shown. The
+clock was not changed for this trial, so the insertion margin of release 1.0 is not addressed.
+
+Release 1.1 still needs one full run at one commit.
 
 A clock trial
 -------------

@@ -193,6 +193,12 @@ foreach pass {1 2 3} {
                 break
             }
         }
+        # A pin that already leads its registers by more than the target stays where the tree put it.
+        if {!$placed && [macro_tap_arrival $pin_name] <= $target + $tolerance} {
+            puts [format "macro clock tap: %s kept at %.3f ns, %.2f ns ahead of its capture registers" \
+                $pin_name [macro_tap_arrival $pin_name] [expr {[dict get $capture $pin_name] - [macro_tap_arrival $pin_name]}]]
+            set placed 1
+        }
         if {!$placed} {
             error [format "macro clock tap: %s cannot be tapped %.2f ns ahead of its capture registers (%.3f ns)" \
                 $pin_name $lead [dict get $capture $pin_name]]
