@@ -74,8 +74,10 @@ setting aside two mutants of each draw. Both pending rows are therefore dropped,
 is empty. The testbench passes 15 of 15 items on it, the four-state check passes, and our mutant proofs
 still hold (runs/22). One new survivor (`product[3]` in the frequency estimator) has no test yet.
 Synthesis now numbers the bits of the former arrays the other way round, so its netlist is not 1.0's
-(173,204 cells against 173,438, the same 11,385 flops), and a full run at one commit is still needed
-for release 1.1. Until then release 1.0 is the release of record.
+(173,204 cells against 173,438, the same 11,385 flops). A layout trial of it (g11) reached global
+route with no overflow and setup at -0.065 ns on one endpoint, after a fix to the macro clock taps that
+it needed (runs/22). A full run at one commit is still needed for release 1.1. Until then release 1.0
+is the release of record.
 
 ## Outline
 
