@@ -22,7 +22,7 @@ STAGE = $(PYTHON) flow/stage_hash.py --work $(WORK) --orfs "$(ORFS)"
 .PHONY: help
 help:
 	@echo "tests:  ci model-tests cases check-cases bench check-floorplan check-floorplan-fault"
-	@echo "flow:   restricted-views synth floorplan place cts route final eco views ci-flow power-sources"
+	@echo "flow:   restricted-views synth floorplan place cts route final eco eco2 views ci-flow power-sources"
 	@echo "checks: check-banned check-clock-insertion check-scan check-xprop check-utilization check-rtl-lockstep"
 	@echo "        check-mutant-proofs check-views-banned check-views-lef check-views-liberty"
 	@echo "        (each with -fault)"
@@ -154,6 +154,32 @@ eco: final
 				ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 			&& $(ORFS) do-6_final.sdc do-6_report do-gds"
 
+# second timing ECO, on sign-off's extraction of the first ECO's routed result
+# The first ECO estimates the nets that it changes from placement, so sign-off extracts its result once
+# more and flow/scripts/eco2.tcl repairs what that extraction still puts over a limit or short of slack.
+# Its input, the first ECO's filled database, is kept beside the key of the eco stage that wrote it, so
+# that a rerun of this stage alone starts from the same database and not from its own result.
+ECO2_SPEF_DIR = $(abspath build/signoff/eco2_parasitics/parasitics)
+ECO2_INPUT = $(RESULTS)/eco2
+
+.PHONY: eco2
+eco2: eco
+	@$(STAGE) --stage eco2 --stamp $(STAMPS)/eco2 --after $(STAMPS)/eco --files flow/scripts/eco2.tcl \
+		--output $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
+		--run "mkdir -p $(ECO2_INPUT) \
+			&& if ! cmp -s $(STAMPS)/eco $(ECO2_INPUT)/eco.key; then \
+				cp $(RESULTS)/6_1_fill.odb $(ECO2_INPUT)/6_1_fill.odb && cp $(RESULTS)/6_1_fill.sdc $(ECO2_INPUT)/6_1_fill.sdc \
+				&& cp $(STAMPS)/eco $(ECO2_INPUT)/eco.key; fi \
+			&& cp $(ECO2_INPUT)/6_1_fill.odb $(RESULTS)/6_final.odb && rm -rf build/signoff/eco2_parasitics \
+			&& { signoff run signoff/portlandite.toml --only parasitics --out build/signoff/eco2_parasitics \
+				> $(LOGS)/6_0_eco2_parasitics.log 2>&1 || true; } \
+			&& test -f $(ECO2_SPEF_DIR)/slow_1p08V_125C.spef && test -f $(ECO2_SPEF_DIR)/fast_1p32V_m40C.spef \
+			&& cp $(ECO2_INPUT)/6_1_fill.odb $(RESULTS)/eco2_in.odb \
+			&& cp $(ECO2_INPUT)/6_1_fill.sdc $(RESULTS)/eco2_in.sdc \
+			&& $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco2 \
+				ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
+			&& $(ORFS) do-6_final.sdc do-6_report do-gds"
+
 # IR-drop feed points for sign-off, from the stripes of the built grid
 .PHONY: power-sources
 power-sources: floorplan
@@ -205,7 +231,7 @@ check-banned-fault:
 include flow/views.mk
 
 .PHONY: views
-views: eco
+views: eco2
 	@$(MAKE) --no-print-directory views-only
 
 # ---------------------------------------------------------------------------------------------------------
@@ -237,7 +263,7 @@ check-clock-insertion-fault:
 # and the hand-off views from sign-off's extraction
 
 .PHONY: signoff
-signoff: eco
+signoff: eco2
 	@status=0; mkdir -p $(WORK); summary=$(WORK)/signoff_summary.txt; : > $$summary; \
 	for step in check-banned check-clock-insertion check-scan check-utilization check-xprop check-rtl-lockstep; do \
 		if $(MAKE) --no-print-directory $$step CLOCK_STAGE=6_final; then echo "$$step: pass" >> $$summary; \
