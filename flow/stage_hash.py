@@ -22,6 +22,7 @@ ORFS_STAGES = {
     "route": ["grt", "route"],
     "final": ["final"],
     "eco": ["grt", "route", "final"],
+    "eco2": ["grt", "route", "final"],
 }
 
 # settings that ORFS does not list but that every layout step reads
