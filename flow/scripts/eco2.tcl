@@ -17,6 +17,11 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The fillers go before any parasitics are estimated. Removed after the estimate, they leave the supply
+# nets' parasitics marked invalid, and the first insert_buffer stops with EST-0104 (inconsistent
+# parasitics state). The first ECO does not meet this, since its repair_design estimates those nets again.
+remove_fillers
+
 # constraints and parasitics, as in the first ECO
 set ::clock_tree_built 1
 source $::env(PORTLANDITE_CONSTRAINTS)/portlandite_flow.sdc
@@ -79,7 +84,6 @@ set before [instance_state $block]
 # repair
 # As in the first ECO, changed nets are estimated from placement and the global router stays idle until
 # the repair is done (the resizer's routed estimate stops with RSZ-0074 on rebuilt guides).
-remove_fillers
 rename design_is_routed design_is_routed_checked
 proc design_is_routed { args } {
   return 0
