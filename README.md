@@ -95,7 +95,13 @@ give the frequency estimator's products taps of power 25, 34 and 65 with THRESHO
 items). Only the own mutant proofs that survivors still need are kept (mutants 0 and 14). The ECO
 keeps the tree builder's double-spacing rules on the clock roots that it does not route again.
 Trial e11 ran that ECO on the same routed database and read 2.533 ns of `clk` insertion against
-r11's 2.544 ns, but it had no sign-off run. `signoff/pending` holds the two misses of r11 with their figures.
+r11's 2.544 ns. Sign-off's `slack` and `electrical` checks on e11's database (run e11_check) failed
+as r11's did: setup -0.092 ns on the same endpoint, and fanout13131/X at 642.6 fF. A second ECO pass,
+stage `eco2` (`flow/scripts/eco2.tcl`), now follows the first: sign-off extracts the first pass's
+routed result, and the pass gives a buf_8 to every pin within 10% of a slew or capacitance limit on
+those wires and repairs setup and hold by sizing, pin swaps and cloning. `signoff/pending` is empty,
+since the closing run r12 at this commit is to judge both misses with that pass in place; a miss
+that r12 still shows goes back into it with r12's figures.
 
 ## Outline
 
