@@ -140,11 +140,15 @@ if { $index > 0 } {
 }
 
 # setup and hold by sizing, pin swaps and cloning, with the first ECO's margins
+# The drive buffers are held through the setup repair, whose unbuffer move could take them out again.
+# They are released for the hold repair: a net whose only load is a held buffer leaves the repair no
+# load to delay, and insert_buffer stops with RSZ-3009 (r12's first try, at a scan input fed through
+# the buf_8 of turned_value[17]).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
 if { $index > 0 } {
   unset_dont_touch $drive_buffers
 }
+repair_timing -hold -hold_margin 0.05 -verbose
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 report_worst_slack -max -digits 3
