@@ -13,7 +13,7 @@ ports and registers themselves are described in the interface document.
 Views
 -----
 
-``make views`` runs the timing ECO and then ``make views-only``, which takes the views from the final
+``make views`` runs both passes of the timing ECO and then ``make views-only``, which takes the views from the final
 database and writes them into ``views/`` of the build folder (``build/portlandite/views/`` by default),
 with a README that names the source of each file and its checksum. Files are named after the block
 rather than after the flow stages.

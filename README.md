@@ -145,7 +145,7 @@ slave (mutants 0 and 14 of the current draw).
 |---|---|
 | `make ci` | The test command: model tests, case check, banned-cell fault, the four-state check, the mutant proofs and their fault, `signoff run --only lock,design,bench,coverage,mutants` (beside the rest), the flow through global placement with its checks, the floorplan check and its fault, and `signoff run --early` on the placed database. Prints `N passed, N failed`. |
 | `make bench` | The testbench on the RTL through sign-off |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | Flow stages; each reruns only when its inputs' content changed. `eco` repairs the routed database against sign-off's own extraction |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `eco2` | Flow stages; each reruns only when its inputs' content changed. `eco` repairs the routed database against sign-off's own extraction, and `eco2` repairs the result once more against sign-off's extraction of it |
 | `make signoff` | Every stage from a clean checkout, the project's own checks, `signoff run`, and the views with their checks; `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make views` | The hand-off views of the final database into `build/portlandite/views/`: GDS with fill, LEF abstract, Liberty at the slow, typical and fast corners, final and scan-inserted netlists, SPEF at each corner, and the SDC of both modes (see the integration notes) |
 | `make check-banned`, `check-clock-insertion`, `check-scan`, `check-xprop`, `check-utilization`, `check-rtl-lockstep`, `check-floorplan`, `check-mutant-proofs`, `check-views-banned`, `check-views-lef`, `check-views-liberty` | The project's own checks, each with a `-fault` target that shows it failing on a bad input. `check-rtl-lockstep` runs six short bench runs on the RTL and `6_final.v` side by side and compares every output port at every `clk` edge |
