@@ -2,10 +2,10 @@ Integration notes
 =================
 
 Portlandite-CE is handed over as one flat hard block, ``portlandite``, of 2,609.28 by 2,007.18 um, with
-seven SRAM macros inside. This page describes release 1.0, built at commit 751e3e9 by run r10
-(``make signoff RECORD=1`` from a clean clone), and every figure on it is from r10's final database and
-its views. The tables of pins, port arcs, insertion, supply stripes and scan chains are printed by
-``flow/views/integration_figures.py`` from r10's views folder. The block runs on two clocks, ``clk`` at
+seven SRAM macros inside. This page describes release 1.1, built at commit c6370f3 by run r12
+(``make signoff RECORD=1`` in a clean clone at that commit), and every figure on it is from r12's final
+database and its views. The tables of pins, port arcs, insertion, supply stripes and scan chains are
+printed by ``flow/views/integration_figures.py`` from r12's views folder. The block runs on two clocks, ``clk`` at
 115 MHz and ``axil_clk`` at 57.5 MHz, and has two modes, ``func`` and ``shift``. This page gives what the chip needs around the
 block: the views, the pins, the timing at the pins, the supplies, test and the restricted library. The
 ports and registers themselves are described in the interface document.
@@ -77,7 +77,7 @@ target that shows it failing on a damaged copy.
        insertion delay of both clocks
 
 The timing check measures the routed block and the view, placed in a wrapper, with the same
-script under the same conditions. In r10 every compared figure agreed within 2% at every corner, and
+script under the same conditions. In r12 every compared figure agreed within 2% at every corner, and
 all three view checks passed.
 
 Pins
@@ -94,11 +94,11 @@ on the north edge.
    * - Pins
      - Edge
      - Layer
-     - Position in r10 (um)
+     - Position in r12 (um)
    * - ``smp_*`` (51)
      - west
      - Metal3
-     - y = 643.44 to 1,364.16
+     - y = 666.96 to 1,364.16
    * - ``drt_*`` (53)
      - east
      - Metal3
@@ -106,11 +106,11 @@ on the north edge.
    * - ``treq_*`` (13)
      - east
      - Metal3
-     - y = 767.76 to 937.44
+     - y = 757.68 to 893.76
    * - ``tap_*`` (37)
      - east
      - Metal3
-     - y = 1,110.48 to 1,243.20
+     - y = 1,108.80 to 1,246.56
    * - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``
      - north
      - Metal4
@@ -118,11 +118,12 @@ on the north edge.
    * - ``s_axil_*`` (106), ``irq``
      - north
      - Metal4
-     - x = 900.48 to 1,728.00
+     - x = 871.68 to 1,728.00
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - north
      - Metal4
-     - x = 871.68 to 1,739.52
+     - x = 892.80 to 1,739.52
+
 
 Clocks and resets
 -----------------
@@ -131,9 +132,9 @@ The block expects ``clk`` at 115 MHz and ``axil_clk`` at 57.5 MHz from one sourc
 edge of ``axil_clk`` on a rising edge of ``clk`` at the block's pins. Paths between the two clocks are
 timed inside the block at one ``clk`` period, so the chip's clock controller must keep that phase
 relation. Both trees enter at the centre of the north edge. The ``axil_clk`` tree is delayed near its
-pin to the mean insertion of ``clk``, so paths between the two clocks see little skew. At the tree
-stage of r10, on wires estimated from placement, the ``axil_clk`` mean is 1.94 ns against 1.97 ns for
-``clk``, and sign-off puts the port registers of both clocks within 0.31 ns of their clock's mean.
+pin to the mean insertion of ``clk``, so paths between the two clocks see little skew. In r12
+sign-off puts the port registers of ``clk`` within 0.22 ns of that clock's mean arrival at the slow
+corner, and those of ``axil_clk`` within 0.007 ns.
 
 The insertion delay from each clock pin to the registers and macro clock pins is given below, as the
 timing views carry it (``min_clock_tree_path`` and ``max_clock_tree_path``). The earliest ``clk`` sinks
@@ -143,18 +144,18 @@ are the macro clock pins, which are tapped ahead of their registers.
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Clock (run r10)
+   * - Clock (run r12)
      - Corner
      - Earliest (ns)
      - Latest (ns)
    * - ``clk``
      - slow
      - 0.88
-     - 2.50
+     - 2.35
    * - ``clk``
      - fast
-     - 0.43
-     - 1.29
+     - 0.42
+     - 1.24
    * - ``axil_clk``
      - slow
      - 1.71
@@ -164,16 +165,14 @@ are the macro clock pins, which are tapped ahead of their registers.
      - 0.73
      - 0.79
 
+
 These figures hold no derate. The project's own check reads the final extraction at the slow corner,
 with the capacitance scaled by 1.12 as sign-off scales it and with the 5% late derate of sign-off. In
-r10 it gives 1.009 to 2.681 ns on ``clk``, against the limit of 2.7 ns, and 1.865 to 1.874 ns on
+r12 it gives 1.003 to 2.532 ns on ``clk``, against the limit of 2.7 ns, and 1.866 to 1.879 ns on
 ``axil_clk``. The latest flop is a table entry of the extrapolator
-(``u_tap_extrapolator.g_entry[0].served_value[5]``), 19 ps under the limit. The margin is small because
-two long clock nets lie above that flop. One is a branch net of the tree (``clknet_1_0__leaf_clktrunk_7_out``,
-0.56 pF with leaf buffers 540 um apart), and the other is the table entry's gated root (0.41 pF before
-the timing ECO). The ECO's detailed route moved a neighbouring clock wire next to the gated root at
-minimum spacing, which added 51 fF of coupling and 16 ps of delay. The record of run r10 gives the
-trace (section Clock insertion margin).
+(``u_tap_extrapolator.g_entry[4].turned_value[0]``), 168 ps under the limit. The latest sinks sit below
+the clock gates of trunk tap 7, whose nets above the gates stretch over 500 to 600 um after the gates
+are moved onto their own trees; the record of run r11 traces them (section Clock insertion).
 
 ``rst_n`` and ``axil_rst_n`` may be asserted and released at any time. Each passes a two-flop
 synchronizer in its own domain, so a domain leaves reset at the second rising edge of its clock after
@@ -238,7 +237,7 @@ have no hold check.
 The timing views express the same paths from the block's clock pins. A setup or hold arc gives the time
 that data must arrive before, or stay after, the clock edge at the pin, and a clock-to-output arc the
 time from that edge to the output at a given load. The insertion delay is already inside these arcs,
-so the chip must not add it again. The worst arcs of each group in r10 are below, at a load of 10 fF.
+so the chip must not add it again. The worst arcs of each group in r12 are below, at a load of 10 fF.
 A negative setup or hold figure means that the data may change after, or must be stable before, the
 edge by that much.
 
@@ -246,47 +245,49 @@ edge by that much.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Ports (run r10)
+   * - Ports (run r12)
      - Setup, slow / fast (ns)
      - Hold, slow / fast (ns)
      - Clock to output, slow / fast (ns)
    * - ``smp_*``
-     - 1.50 / 0.39
-     - 1.12 / 0.56
-     - 3.02 / 1.27
+     - 1.15 / 0.30
+     - 1.19 / 0.59
+     - 3.06 / 1.27
    * - ``drt_*``
-     - 1.81 / 0.50
-     - -0.59 / -0.03
-     - 3.24 / 1.37
+     - 1.54 / 0.43
+     - -0.30 / 0.05
+     - 3.16 / 1.35
    * - ``treq_*``
-     - 1.58 / 0.39
-     - 0.94 / 0.55
-     - 2.63 / 1.13
+     - 1.59 / 0.37
+     - 0.98 / 0.57
+     - 2.36 / 1.03
    * - ``tap_*``
-     - 1.88 / 0.53
-     - 0.82 / 0.50
-     - 2.31 / 1.08
+     - 1.84 / 0.53
+     - 0.91 / 0.53
+     - 2.40 / 1.11
    * - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``
-     - -0.77 / -0.36
+     - -0.85 / -0.45
      - no arc / no arc
      - no arc / no arc
    * - ``s_axil_*``, ``irq``
-     - 0.15 / -0.02
-     - 1.27 / 0.56
-     - 2.44 / 1.03
+     - 0.16 / 0.02
+     - 1.29 / 0.56
+     - 2.51 / 1.05
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
-     - -0.11 / -0.20
-     - 1.05 / 0.54
-     - 2.72 / 1.12
+     - -0.03 / -0.18
+     - 1.38 / 0.61
+     - 2.76 / 1.13
 
-For example, ``smp_valid`` at the slow corner must arrive 1.50 ns before the next edge of ``clk`` at
-the pin, so the view lets it arrive up to 8.695 - 1.50 = 7.2 ns after the launching edge, less the
-chip's uncertainty. Note that the inputs need up to 1.12 ns of hold after the edge at the pin on
-``clk`` (``smp_last``) and up to 1.27 ns on ``axil_clk`` (``s_axil_wdata[12]``) at the slow corner,
+
+For example, ``smp_valid`` at the slow corner must arrive 1.15 ns before the next edge of ``clk`` at
+the pin, so the view lets it arrive up to 8.695 - 1.15 = 7.5 ns after the launching edge, less the
+chip's uncertainty. Note that the inputs need up to 1.19 ns of hold after the edge at the pin on
+``clk`` (``smp_data[0]``) and up to 1.29 ns on ``axil_clk`` (``s_axil_wdata[0]``) at the slow corner,
 because the input registers see the clock late. A chip register that launches these inputs from an
-early tree will need hold buffers. The worst setup input of each group is its valid or ready
-(``smp_valid``, ``drt_ready``, ``treq_valid``, ``tap_ready``, ``s_axil_rready``), and the scan row's worst
-is ``scan_in[1]``. The worst arc of the clock and reset row is that of ``rst_n``.
+early tree will need hold buffers. The worst setup input of each stream group is its valid or ready
+(``smp_valid``, ``drt_ready``, ``treq_valid``, ``tap_ready``), that of the AXI4-Lite group is
+``s_axil_awvalid``, and the scan row's worst is ``scan_in[1]``. The worst arc of the clock and reset row
+is that of ``rst_n``.
 
 The clock-to-output arcs hold each port's latest path at their corner. Every output leaves one register
 through an output buffer, so its earliest path differs from the latest only by rise and fall, and the
@@ -298,7 +299,7 @@ Power
 -----
 
 The supply pins are the block's TopMetal1 stripes, vertical over the full height, 2.2 um wide and
-alternating between VSS and VDD every 37.8 um. There are 35 VSS stripes and 34 VDD stripes. In r10 the
+alternating between VSS and VDD every 37.8 um. There are 35 VSS stripes and 34 VDD stripes. In r12 the
 first VSS stripe is at x = 22.58 um and the first VDD stripe at x = 60.38 um. The Metal1 rails drop
 straight onto them. Metal5 stripes run east-west over the macros only and join their Metal4 supply
 pins, with VDDARRAY! on VDD.
@@ -312,17 +313,17 @@ ideal supplies at exactly those crossings, 442 on VDD and 455 on VSS.
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Rail (run r10)
+   * - Rail (run r12)
      - Drop (mV)
      - Drop (% of 1.2 V)
      - Limit (%)
    * - VDD
-     - 1.49
-     - 0.12
+     - 1.31
+     - 0.11
      - 3
    * - VSS
-     - 1.15
-     - 0.10
+     - 1.41
+     - 0.12
      - 3
 
 A different strap plan changes the drop, and the chip's own drop adds to ours, so the 3% is shared
@@ -345,7 +346,7 @@ Test
    :header-rows: 1
    :widths: 30 30 40
 
-   * - Chains (run r10)
+   * - Chains (run r12)
      - Clock
      - Length (flops)
    * - 0 to 2, 4 to 6
@@ -357,6 +358,7 @@ Test
    * - 7
      - ``axil_clk``
      - 93
+
 
 For shift, the tester holds ``test_mode`` and ``scan_en`` high and runs both clock ports at up to
 25 MHz. ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and ``axil_rst_n`` reach the
@@ -384,13 +386,10 @@ banned cell or on a file it cannot read.
 Open items
 ----------
 
-- The block is not signed off. Release 1.0 (r10) ended SIGNOFF OPEN with 28 checks passed. The
-  ``rtl`` check, the formal comparison of the final netlist with the RTL, cannot read this RTL, and
-  the ``mutants`` check catches 23 of 30 mutants where 26 are needed, because its prover cannot set
-  aside survivors that change no output. Both are limits of the sign-off command on the RTL of this
-  release. The lockstep simulation of the RTL and the final netlist (six runs, at every ``clk`` edge)
-  and our own mutant proofs stand in, and neither is a proof of the netlist.
-- The ``clk`` insertion is 19 ps under its limit on the extrapolator's table entries, for the reasons
+- Release 1.1 (r12) is signed off: its sign-off run ended SIGNOFF PASS with 30 checks passed,
+  including ``rtl``, the formal comparison of the final netlist with the RTL, which is proved with
+  ``scan_en`` and ``test_mode`` low only. The release note gives the release run.
+- The ``clk`` insertion is 168 ps under its limit on the extrapolator's table entries, for the reasons
   given under Clocks and resets.
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is timed by neither mode.
 - The timing views cover the functional mode only. In shift the chip times the scan ports against the

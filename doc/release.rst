@@ -1,17 +1,95 @@
 Releases
 ========
 
-Release 1.1 (not cut)
----------------------
+Release 1.1
+-----------
 
-Release 1.1 was to carry the RTL with packed arrays, which sign-off's ``rtl`` and ``mutants`` checks
-can read. Its closing run r11, ``make signoff RECORD=1`` from a clean clone at 989a4d4, ended
-without a verdict: its DRC, which runs the kit's extra rules at this size, was still running when the run was stopped at the session's end, after every other check had reported, and two of those failed (slack and electrical), so the verdict can only be SIGNOFF FAIL. ``rtl`` passed 6 of 6 items and ``mutants`` passed with 26 of 30 and 18 of 20 caught, so
-neither needs a pending row. Two checks failed on one item each: setup at the slow corner in
-``func`` by 0.089 ns on one endpoint in the extrapolator's rotator, and one pin at 638 fF against
-the capacitance limit of 600 fF. Both stand in the pending list, and runs/23 gives their cause. The
-``clk`` insertion is 2.544 ns against 2.7 ns. Release 1.1 was not cut and no release run was made,
-so release 1.0 stays the release of record.
+Release 1.1 of Portlandite-CE is commit c6370f3 and the database of run r12, built by
+``make signoff RECORD=1`` in a clean clone at that commit. The clone had built trial e11 at edc2f4f,
+and the stage script kept the stages up to the first timing ECO, whose inputs are byte-identical at
+c6370f3. The second ECO pass, the own checks, the sign-off run and the views ran at c6370f3. The block
+is signed off: the verdict of r12 is SIGNOFF PASS, with 30 checks passed, none open and the pending list
+empty. The release run on r12's database had not finished when this was written (runs/24).
+
+Against release 1.0 it carries the RTL with packed arrays, which sign-off's ``rtl`` and ``mutants``
+checks read, the bench run ``threshold``, a first ECO that keeps the clock roots' spacing rules, and a
+second ECO pass on sign-off's extraction of the first pass's result. ``rtl`` proves the final netlist
+equal to the RTL with ``scan_en`` and ``test_mode`` low; the lockstep simulation is kept beside it.
+``mutants`` catches 27 of 30 and 18 of 20, and its prover shows two more of each draw equivalent.
+
+The first closing run of this release, r11 at 989a4d4, was stopped in its DRC after setup had missed
+by 0.089 ns on one endpoint and one pin had read 638 fF against 600 fF. The second ECO pass repairs both
+(runs/24).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r10)
+     - Release 1.1 (r12)
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed
+     - SIGNOFF PASS, 30 passed
+   * - Setup, func, slow / typical / fast
+     - +0.087 / +1.88 / +2.75 ns
+     - +0.208 / +1.92 / +2.76 ns
+   * - Hold, func, slow / typical / fast
+     - +0.095 / +0.070 / +0.045 ns
+     - +0.082 / +0.087 / +0.060 ns
+   * - ``clk`` insertion, slow corner, worst flop
+     - 2.681 ns (limit 2.7 ns)
+     - 2.532 ns
+   * - Port registers from the mean clock arrival
+     - 0.31 ns (limit 0.5 ns)
+     - 0.22 ns
+   * - Clock pin slew, typical corner
+     - 63 ps (limit 150 ps)
+     - 73 ps
+   * - Slew, capacitance and fanout misses
+     - none at any corner
+     - none at any corner
+   * - Static IR drop, VDD / VSS
+     - 0.12% / 0.10% (1.49 / 1.15 mV)
+     - 0.11% / 0.12% (1.31 / 1.41 mV)
+   * - DRC, LVS, antennas, opens
+     - clean
+     - clean
+   * - Standard cells, utilization
+     - 107,079 cells, 52.9%
+     - 106,871 cells, 52.9%
+   * - Die
+     - 2,609.28 by 2,007.18 um
+     - 2,609.28 by 2,007.18 um
+   * - Power, workload
+     - 107.7 mW
+     - 109.2 mW
+   * - Testbench, coverage
+     - 15 of 15 items, 97.9% lines, 97.0% branches
+     - 16 of 16 items, 97.9% lines, 96.9% branches
+   * - Gate-level simulation
+     - 22 of 22 items
+     - 24 of 24 items
+   * - ``rtl`` check
+     - error (``$mem_v2``)
+     - 6 of 6 items passed
+   * - Mutants, full / control draw
+     - 23 of 30 / 16 of 20
+     - 27 of 30 / 18 of 20
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed: every check of the sign-off command, and every own check: function and coverage, the
+restricted library, the constraints of both modes, the floorplan, the power grid and IR drop, scan,
+both clock trees with their insertion and slew, setup and hold at every corner, routing, DRC, LVS and
+antennas, the slew and capacitance limits, equivalence of the final netlist with synthesis and with
+the RTL, and the hand-off views with their checks. Left out by the checks themselves: sign-off's DRC
+does not check density at this size, ``rtl`` and ``equiv`` compare only with ``scan_en`` and
+``test_mode`` low, and scan capture is timed by neither mode. The views are described in the
+integration notes.
 
 Release 1.0
 -----------

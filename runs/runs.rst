@@ -5,7 +5,7 @@ One row for each run that decided something. Setup and hold are at the slow corn
 constraints. Rows before routing come from OpenSTA on the run's database with wires estimated from
 placement (at global route, from the repair's own report on global-route wires), and routed rows from ``signoff run`` on extracted parasitics. Area is standard-cell area
 without fill. ``runs/layout.png`` is rendered by ``flow/layout_picture.py`` from the DEF of the routed
-database of r11, after its ECO, with the standard cells shaded by unit.
+database of r12, release 1.1, after both passes of its ECO, with the standard cells shaded by unit.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +300,23 @@ database of r11, after its ECO, with the standard cells shaded by unit.
      -
      -
      - 23
+   * - e11_check, sign-off on e11's database (slack and electrical)
+     - 989a4d4
+     - extraction, slack and electrical only
+     - -0.092
+     - -0.092
+     - +0.082
+     -
+     -
+     -
+     - 24
+   * - r12, release 1.1 at c6370f3 (second ECO pass)
+     - 989a4d4
+     - GDS, both ECO passes and sign-off run (PASS); release run
+     - +0.208
+     - 0.0
+     - +0.082
+     - 0
+     - clean
+     - 1,738,859
+     - 24

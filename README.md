@@ -10,98 +10,73 @@ channel taps are served to the joint detector with a Doppler ramp per segment. T
 level, `portlandite`, on IHP SG13G2 with the yield-approved cell list, at 115 MHz, with seven SRAM
 macros.
 
-![Routed design of run r11 (commit 989a4d4, the RTL of release 1.1) after its timing ECO, standard cells shaded by unit](runs/layout.png)
+![Routed design of run r12 (commit c6370f3, release 1.1) after both passes of its timing ECO, standard cells shaded by unit](runs/layout.png)
 
-Release 1.0 is commit 751e3e9, built by run r10: `make signoff RECORD=1` from a clean clone at that
-commit, with no stage carried over. It covers every stage to a routed GDS, the timing ECO, the
-project's own checks, `signoff run` in both modes (`func`, `shift`) at the slow, typical and fast
-corners, and the hand-off views with their checks (runs/21). The block is **not signed off**. The
-verdict is **SIGNOFF OPEN**, with 28 checks passed. The two open checks, `mutants` and `rtl`, are
-limits of the sign-off command on this RTL, and their pending rows start with 'tool:'. The release run
-(`signoff run --release` on r10's database) ended SIGNOFF FAIL with 29 checks passed, and the only items that failed are the same two rows,
-since a release run admits nothing open. Setup and hold are met in both modes at
-every corner, the clock and electrical checks pass, and routing, DRC, LVS, antennas and IR drop are
-clean. Every one of the project's own checks passes.
+Release 1.1 is commit c6370f3, built by run r12: `make signoff RECORD=1` in a clean clone at that
+commit. The clone had built trial e11 at edc2f4f, and the stage script kept its stages up to the first
+timing ECO, whose inputs are byte-identical at c6370f3; the second ECO pass, the project's own checks,
+`signoff run` and the views ran at c6370f3 (runs/24). The run covers every stage to a routed GDS, both
+ECO passes, the project's own checks, `signoff run` in both modes (`func`, `shift`) at the slow,
+typical and fast corners, and the hand-off views with their checks. The block is **signed off**: the
+verdict of r12 is **SIGNOFF PASS**, with 30 checks passed and none open. The release run on r12's database had not finished when this was written (runs/24). Every one
+of the project's own checks passes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow / typical / fast | 0 ns | +0.087 / +1.88 / +2.75 ns | r10, sign-off |
-| Setup, shift, slow corner | 0 ns | +28.0 ns | r10, sign-off |
-| Hold, func, slow / typical / fast | 0 ns | +0.095 / +0.070 / +0.045 ns | r10, sign-off |
-| Hold, shift, slow / typical / fast | 0 ns | +0.244 / +0.120 / +0.045 ns | r10, sign-off |
-| Clock insertion delay, slow corner | 2.7 ns | 2.681 ns worst flop (`clk`); 1.874 ns (`axil_clk`) | r10, `make check-clock-insertion` on the final extraction scaled by 1.12 |
-| Port registers from the mean clock arrival | 0.5 ns | 0.31 ns (`clk`), 0.004 ns (`axil_clk`) | r10, sign-off |
-| Clock pin slew, typical corner | 150 ps | 63 ps | r10, sign-off |
-| Slew, capacitance, fanout misses, every corner | none | none (worst 0.519 ns against 0.595, 62.8 fF against 64, at SRAM pins) | r10, sign-off |
-| Opens, shorts | none | none | r10, sign-off `routing` and `lvs` |
-| Static IR drop per rail | 3% | 0.12% (1.49 mV) | r10, sign-off |
-| DRC, antennas | clean | clean | r10, sign-off |
-| Banned cells | none in any view | none in the synthesized, scan-inserted, placed, post-tree, routed and final netlists, the GDS and the hand-off views | r10, `make check-banned` and `check-views-banned` |
-| Scan chains | flush | 8 chains, 11,385 flops, 25,984 shifts at 40 ns on the final netlist | r10, `make check-scan` |
-| Final netlist against the RTL | equal | equal in six testbench runs at every `clk` edge | r10, `make check-rtl-lockstep` |
-| Cells | planned about 82,000, ceiling 164,000 | 82,359 logic cells after synthesis; 107,079 in the final layout | r10, sign-off |
-| Die | at most 5,237,300 um2, aspect 1.295 to 1.305 | 5,237,295 um2, 1.300 | r10, sign-off |
-| Utilization, cells and macros over the core | 53% | 52.9% | r10, `make check-utilization` |
-| First tap after a request | 8 cycles | 7 cycles | r10, sign-off bench |
-| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | r10, sign-off bench |
-| Testbench, coverage | 90% lines and branches | 15 of 15 items; 97.9% lines, 97.0% branches | r10, sign-off |
-| Gate-level simulation | every run from four starts | 22 of 22 on the synthesized and final netlists | r10, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20; six of the seven survivors proved equal by our own proofs, the seventh argued | r10, sign-off; `make check-mutant-proofs` |
-| Hand-off views | LEF and GDS alike; Liberty within 2% | LEF 2,609.28 x 2,007.18 um, 285 pins; Liberty within 2% at all three corners | r10, `make check-views-lef`, `check-views-liberty` |
-| Power, workload | | 107.7 mW | r10, sign-off |
+| Setup, func, slow / typical / fast | 0 ns | +0.208 / +1.92 / +2.76 ns | r12, sign-off |
+| Setup, shift, slow corner | 0 ns | +27.9 ns | r12, sign-off |
+| Hold, func, slow / typical / fast | 0 ns | +0.082 / +0.087 / +0.060 ns | r12, sign-off |
+| Hold, shift, slow / typical / fast | 0 ns | +0.082 / +0.087 / +0.060 ns | r12, sign-off |
+| Clock insertion delay, slow corner | 2.7 ns | 2.532 ns worst flop (`clk`); 1.879 ns (`axil_clk`) | r12, `make check-clock-insertion` on the final extraction scaled by 1.12 |
+| Port registers from the mean clock arrival | 0.5 ns | 0.22 ns (`clk`), 0.007 ns (`axil_clk`) | r12, sign-off |
+| Clock pin slew, typical corner | 150 ps | 73 ps | r12, sign-off |
+| Slew, capacitance, fanout misses, every corner | none | none (worst 0.530 ns against 0.595, 54 fF against 64, at SRAM pins) | r12, sign-off |
+| Opens, shorts | none | none | r12, sign-off `routing` and `lvs` |
+| Static IR drop per rail | 3% | 0.12% (VSS, 1.41 mV); 0.11% (VDD, 1.31 mV) | r12, sign-off |
+| DRC, antennas | clean | clean (sign-off's DRC does not check density) | r12, sign-off |
+| Final netlist against the RTL | equal | proved equal with `scan_en` and `test_mode` low; equal in six testbench runs at every `clk` edge | r12, sign-off `rtl`; `make check-rtl-lockstep` |
+| Banned cells | none in any view | none in the synthesized, scan-inserted, placed, post-tree, routed and final netlists, the GDS and the hand-off views | r12, `make check-banned` and `check-views-banned` |
+| Scan chains | flush | 8 chains, 11,385 flops, 25,984 shifts at 40 ns on the final netlist | r12, `make check-scan` |
+| Cells | planned about 82,000, ceiling 164,000 | 82,255 cells after synthesis, buffers and ties aside; 106,871 in the final layout | r12, sign-off; `make check-utilization` |
+| Die | at most 5,237,300 um2, aspect 1.295 to 1.305 | 5,237,295 um2, 1.300 | r12, sign-off |
+| Utilization, cells and macros over the core | 53% | 52.9% | r12, `make check-utilization` |
+| First tap after a request | 8 cycles | 7 cycles | r12, sign-off bench |
+| Three-cell burst, last chip in to last chip out | 77,600 cycles | 70,460 cycles | r12, sign-off bench |
+| Testbench, coverage | 90% lines and branches | 16 of 16 items; 97.9% lines, 96.9% branches | r12, sign-off |
+| Gate-level simulation | every run from four starts | 24 of 24 on the synthesized and final netlists | r12, sign-off |
+| Mutants caught | 85% of the full draw, 70% of the control draw | 27 of 30 (90%), 18 of 20 (90%), two more of each proved equivalent | r12, sign-off |
+| Hand-off views | LEF and GDS alike; Liberty within 2% | LEF 2,609.28 x 2,007.18 um, 285 pins; Liberty within 2% at all three corners | r12, `make check-views-lef`, `check-views-liberty` |
+| Power, workload | | 109.2 mW | r12, sign-off |
 
-What is closed in release 1.0: the specification and reference model, the testbench and its
-coverage, the restricted library and the banned-cell check, the constraints of both modes, the frozen
-floorplan, the power grid and IR drop, eight scan chains that flush on the routed netlist, the clock
-trunk with both clocks balanced and the port registers at the mean arrival, the gated trees, clock
-insertion and clock slew, setup and hold at every corner, routing, DRC, LVS and antennas, equivalence
-of the final netlist with synthesis, the slew and capacitance limits, and the hand-off views with their
-own checks. What is open: the `rtl` check and the mutant bar of the full draw. For `rtl`, the lockstep
-simulation of the RTL and the final netlist stands in. For `mutants`, our own proofs of six survivors
-stood in at that release, and the seventh was argued. The `clk` insertion passes with 19 ps to spare,
-and runs/21 traces that margin.
+## Release 1.0 against release 1.1
 
-## Toward release 1.1
+Release 1.0 is commit 751e3e9, built by run r10 from an empty folder (runs/21). Its verdict was
+SIGNOFF OPEN with 28 checks passed: sign-off's `rtl` check could not read its RTL, whose unpacked
+arrays `read_slang` turned into memories, and the `mutants` check's prover could not set aside
+survivors for the same reason. Release 1.1 writes every unpacked array of the RTL as a packed array
+and the CORDICs' arctangent tables as constant tables, so both checks read the design (runs/22);
+nothing else in the RTL changed. Its first closing run, r11 at 989a4d4, was stopped in its DRC with
+setup 0.089 ns short on one endpoint and one pin at 638 fF against 600, both after the timing ECO
+(runs/23). r12 adds a second ECO pass, stage `eco2`, on sign-off's extraction of the first pass's
+routed result, which gave a buf_8 to six nets within 10% of a limit and sized two cells (runs/24).
+Since 989a4d4 the bench also has the run `threshold`, which catches a stuck product bit of the
+frequency estimator (mutant 29), and the first ECO keeps the tree builder's double-spacing rules on the
+clock roots that it does not route again.
 
-Main carries the RTL of release 1.1. Every unpacked array of the RTL is now a packed array, and the
-CORDICs' arctangent tables are constant tables, so `read_slang` gives the sign-off command registers
-where it gave memories. Nothing else in the RTL changed. Sign-off's `rtl` check passed on this RTL
-against the final database of s9 (release 1.0's layout, checksum for checksum), and its `mutants`
-check passed (runs/22). Synthesis numbers the bits of the former arrays the other way round, so the
-netlist is not 1.0's (173,204 cells against 173,438, the same 11,385 flops).
-
-Run r11 is `make signoff RECORD=1` from a clean clone at 989a4d4, which holds that RTL (runs/23).
-It ended without a verdict: its DRC, which runs the kit's extra rules at this size, was still running when the run was stopped at the session's end, after every other check had reported, and two of those failed (slack and electrical), so the verdict can only be SIGNOFF FAIL. Sign-off's `rtl` check passed (the final netlist is proved equal to the RTL with
-`scan_en` and `test_mode` low) and so did `mutants`, but setup misses by 0.089 ns on one endpoint
-at the slow corner and one pin is at 638 fF against the capacitance limit of 600 fF. Both come after
-the timing ECO, which estimates its new nets from placement, and a second ECO pass on sign-off's
-extraction was not run. Every own check passed, and the views passed their checks. Release 1.1 was therefore not cut, and release 1.0 stays the release of record.
-
-| Figure | Release 1.0 (r10) | r11 |
+| Figure | Release 1.0 (r10) | Release 1.1 (r12) |
 |---|---|---|
-| Setup, func, slow / typical / fast | +0.087 / +1.88 / +2.75 ns | -0.089 (one endpoint) / +1.92 / +2.76 ns |
-| Hold, func, slow / typical / fast | +0.095 / +0.070 / +0.045 ns | +0.080 / +0.080 / +0.046 ns |
-| Capacitance misses | none | one pin, 638 fF against 600 fF |
-| Clock insertion, `clk` worst flop (limit 2.7 ns) | 2.681 ns | 2.544 ns |
-| Static IR drop, VDD | 0.12% | 0.12% |
-| Cells in the final layout, utilization | 107,079, 52.9% | 106,856, 52.9% |
+| Verdict | SIGNOFF OPEN, 28 passed (`rtl`, `mutants` open) | SIGNOFF PASS, 30 passed |
+| Setup, func, slow / typical / fast | +0.087 / +1.88 / +2.75 ns | +0.208 / +1.92 / +2.76 ns |
+| Hold, func, slow / typical / fast | +0.095 / +0.070 / +0.045 ns | +0.082 / +0.087 / +0.060 ns |
+| Clock insertion, `clk` worst flop (limit 2.7 ns) | 2.681 ns | 2.532 ns |
+| Port registers from the mean arrival, `clk` | 0.31 ns | 0.22 ns |
+| Static IR drop, VDD / VSS | 0.12% / 0.10% | 0.11% / 0.12% |
+| Cells in the final layout, area | 107,079, 1,737,125 um2 | 106,871, 1,738,859 um2 |
+| Wire length | 6,104,890 um | 6,043,300 um |
+| Power, workload | 107.7 mW | 109.2 mW |
 | `rtl` check | error (`$mem_v2`) | 6 of 6 items passed |
-| Mutants, full / control draw | 23 of 30 / 16 of 20 (FAIL) | 26 of 30 / 18 of 20, four proved equal (PASS) |
-| Testbench, gate-level | 15 of 15, 22 of 22 | 15 of 15, 22 of 22 |
-
-Main also carries changes made after 989a4d4, none of them in the RTL. Case and bench run `threshold`
-give the frequency estimator's products taps of power 25, 34 and 65 with THRESHOLD at 25, so mutant
-29 (`product[3]` stuck at 0) is caught and the mutant check catches 27 of 30 and 18 of 20 (16 bench
-items). Only the own mutant proofs that survivors still need are kept (mutants 0 and 14). The ECO
-keeps the tree builder's double-spacing rules on the clock roots that it does not route again.
-Trial e11 ran that ECO on the same routed database and read 2.533 ns of `clk` insertion against
-r11's 2.544 ns. Sign-off's `slack` and `electrical` checks on e11's database (run e11_check) failed
-as r11's did: setup -0.092 ns on the same endpoint, and fanout13131/X at 642.6 fF. A second ECO pass,
-stage `eco2` (`flow/scripts/eco2.tcl`), now follows the first: sign-off extracts the first pass's
-routed result, and the pass gives a buf_8 to every pin within 10% of a slew or capacitance limit on
-those wires and repairs setup and hold by sizing, pin swaps and cloning. `signoff/pending` is empty,
-since the closing run r12 at this commit is to judge both misses with that pass in place; a miss
-that r12 still shows goes back into it with r12's figures.
+| Mutants, full / control draw | 23 of 30 / 16 of 20 | 27 of 30 / 18 of 20 |
+| Testbench, gate-level | 15 of 15, 22 of 22 | 16 of 16, 24 of 24 |
 
 ## Outline
 
