@@ -388,7 +388,7 @@ Open items
 
 - Release 1.1 (r12) is signed off: its sign-off run ended SIGNOFF PASS with 30 checks passed,
   including ``rtl``, the formal comparison of the final netlist with the RTL, which is proved with
-  ``scan_en`` and ``test_mode`` low only. The release note gives the release run.
+  ``scan_en`` and ``test_mode`` low only. Its release run ended SIGNOFF PASS with 31 checks passed.
 - The ``clk`` insertion is 168 ps under its limit on the extrapolator's table entries, for the reasons
   given under Clocks and resets.
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is timed by neither mode.

@@ -9,7 +9,8 @@ Release 1.1 of Portlandite-CE is commit c6370f3 and the database of run r12, bui
 and the stage script kept the stages up to the first timing ECO, whose inputs are byte-identical at
 c6370f3. The second ECO pass, the own checks, the sign-off run and the views ran at c6370f3. The block
 is signed off: the verdict of r12 is SIGNOFF PASS, with 30 checks passed, none open and the pending list
-empty. The release run on r12's database had not finished when this was written (runs/24).
+empty. The release run, ``signoff run signoff/portlandite.toml --release`` on r12's database, ended
+SIGNOFF PASS with 31 checks passed, ``record`` among them (runs/24).
 
 Against release 1.0 it carries the RTL with packed arrays, which sign-off's ``rtl`` and ``mutants``
 checks read, the bench run ``threshold``, a first ECO that keeps the clock roots' spacing rules, and a

@@ -18,7 +18,7 @@ timing ECO, whose inputs are byte-identical at c6370f3; the second ECO pass, the
 `signoff run` and the views ran at c6370f3 (runs/24). The run covers every stage to a routed GDS, both
 ECO passes, the project's own checks, `signoff run` in both modes (`func`, `shift`) at the slow,
 typical and fast corners, and the hand-off views with their checks. The block is **signed off**: the
-verdict of r12 is **SIGNOFF PASS**, with 30 checks passed and none open. The release run on r12's database had not finished when this was written (runs/24). Every one
+verdict of r12 is **SIGNOFF PASS**, with 30 checks passed and none open. The release run (`signoff run --release` on r12's database) ended SIGNOFF PASS with 31 checks passed, `record` among them. Every one
 of the project's own checks passes.
 
 | Target | Limit | Measured | Run |
