@@ -166,6 +166,6 @@ Release run
 
 The release run, ``signoff run signoff/portlandite.toml --release -j 8`` on r12's database with its own
 ``--out``, started after the recording run and ended **SIGNOFF PASS** with 31 checks passed (not
-applicable: frozen, rebuilt, levels), in 2,958 s to its last check. ``record`` passed 19 of 19 items,
+applicable: frozen, rebuilt, levels), in 3,020 s to its last check (IR drop). ``record`` passed 19 of 19 items,
 comparing the run's figures with those that r12 wrote into ``runs/signoff.csv``. Its DRC took 2,152 s
 and its mutant check drew the same result (27 of 30, 18 of 20).
