@@ -174,22 +174,13 @@ r12 it gives 1.003 to 2.532 ns on ``clk``, against the limit of 2.7 ns, and 1.86
 the clock gates of trunk tap 7, whose nets above the gates stretch over 500 to 600 um after the gates
 are moved onto their own trees; the record of run r11 traces them (section Clock insertion).
 
-``rst_n`` and ``axil_rst_n`` may be asserted and released at any time. Each passes a two-flop
-synchronizer in its own domain, so a domain leaves reset at the second rising edge of its clock after
-the input rises, and a chip, request or access offered in the next cycle is taken. A reset of one domain
-alone is allowed in mid-traffic:
-
-- ``rst_n`` alone returns the settings, estimates, counters, buffer ownership and tap history to their
-  reset values and drops a partly received or drained burst and any answer in flight. ``smp_ready``,
-  ``drt_valid``, ``treq_ready`` and ``tap_valid`` are low during the reset and the cycle after it, and
-  the memory contents must be treated as undefined. The AXI4-Lite ready outputs are low during the
-  reset, and an access that the slave had already taken is answered SLVERR. The ``axil_clk`` domain is
-  otherwise undisturbed.
-- ``axil_rst_n`` alone returns the slave to idle without answering an access in progress. Processing,
-  both streams and tap answers go on. A register or coefficient access that the register bank held but
-  had not completed is dropped.
-
-The interface document (section Where accesses meet) gives the full outcome.
+Each reset must stay low across at least two rising edges of its own clock, with that clock running.
+Assertion is synchronized too, so the domain enters reset at the second of them, and a transfer at the
+edges before it is taken and then dropped by the reset. Each reset input passes a two-flop synchronizer
+in its own domain, so the domain leaves reset at the second rising edge of its clock after the input
+rises. A chip, a request or an AXI4-Lite access offered in the cycle after that edge is taken at the
+fourth rising edge of the domain's clock after the input rises. A reset of one domain alone is allowed
+in mid-traffic, and the interface document (section Where accesses meet) gives its outcome.
 
 Port timing
 -----------

@@ -133,7 +133,9 @@ its payload before the transfer.
      - out
      - 1
      - ``axil_clk``
-     - High while any enabled bit of IRQ_STATUS is set
+     - High while any enabled bit of IRQ_STATUS is set. It rises at the first ``axil_clk`` edge after
+       the bit is set, one or two ``clk`` cycles after a commit and four or five after the handshake of
+       the chip that ends a dropped burst, unless that chip waits in the input queue for a buffer.
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -172,7 +174,8 @@ and committed. Bursts leave in the order in which they arrived. ``drt_tag`` carr
 modulo 4 on every chip. Each 12-bit value is the stored 16-bit value rounded and saturated as the
 specification gives (section Drain). ``drt_valid`` may stay low for any time while ``drt_ready`` is
 high, and ``drt_ready`` may stay low for any time; a buffer that cannot drain holds up the next burst,
-and ``smp_ready`` then falls.
+and ``smp_ready`` then falls. A draining buffer can take the next burst once the drain has read its last
+word, up to 12 chips before that burst's last chip leaves.
 
 Tap requests and answers
 ------------------------
@@ -195,8 +198,9 @@ from the generation before that commit.
 When the answer port is idle, ``tap_ready`` is high and the request is not contended, the first beat of
 the answer is transferred 7 cycles after the request handshake, within the limit of 8 (counting the request
 handshake edge as 0). A request is contended when one of its four tap-history reads waits for the
-writer of the tap history or for a forced read of pass 1. Contended requests are counted in
-CONTENDED_COUNT. A burst's schedule only delays a request in these two cases.
+writer of the tap history or for a forced read of pass 1, which delays its first beat by one cycle at
+most. Contended requests are counted in CONTENDED_COUNT. A burst's schedule only delays a request in
+these two cases.
 
 Value of an answer
 ~~~~~~~~~~~~~~~~~~
@@ -208,9 +212,10 @@ For cell c, antenna a, group g and segment s, served from burst G, tap ``4g + i`
 where ``ramp`` is the cell's phase ramp at the centre of segment s and ``v`` is the smoothed tap of
 burst G. While pass 2 of burst G+1 rewrites the tap history, a word that has already been rewritten no
 longer holds the tap of burst G itself but the same tap turned into the phase of burst G+1, and the
-block then removes the turn from the ramp instead. The two ways give values that may differ by a few
-LSB. Which one a tap takes depends on the cycle in which its word is read, so a testbench must accept
-either for a request that overlaps pass 2. The specification (section Tap answers) gives both.
+block then removes the turn from the ramp instead. The two ways agree within 28 LSB while the smoothed
+tap's magnitude is at most 32,767; a larger tap is clipped differently by the two ways. Which one a tap
+takes depends on the cycle in which its word is read, so a testbench must accept either for a request
+that overlaps pass 2. The specification (section Tap answers) gives both.
 
 Registers
 ---------
@@ -244,13 +249,14 @@ zero data, and writes change nothing.
    * - 0x00C
      - WINDOW
      - RW
-     - [9:0] START, the first chip of the midamble window (368). A write with START above 736 is
-       answered SLVERR and changes nothing.
+     - [9:0] START, the first chip of the midamble window (368). A write that would leave START above
+       736, after its byte strobes, is answered SLVERR and changes nothing.
    * - 0x010
      - STATUS
      - RO
-     - [0] PROCESSING, a burst is between its start and its commit; [1] DRAINING; [3:2] TAG of the last
-       committed burst; [4] SERVED, at least one burst has been committed
+     - [0] PROCESSING, a burst is between its start and its commit; [1] DRAINING, a committed burst has
+       chips not yet transferred on the derotated stream; [3:2] TAG of the last committed burst;
+       [4] SERVED, at least one burst has been committed
    * - 0x014
      - IRQ_STATUS
      - W1C
@@ -271,28 +277,28 @@ zero data, and writes change nothing.
      - CONTENDED_COUNT
      - RO
      - [15:0] Contended tap requests, saturating (0)
-   * - 0x100 + 0x20c
+   * - 0x100 + 0x20 × c
      - CELL_CFG(c)
      - RW
      - [0] ENABLE (0); [5:4] BANK, the coefficient bank (c); [10:8] SMOOTH, the smoothing shift b (0);
        [14:12] GAIN, the tracking-loop shift g (2)
-   * - 0x104 + 0x20c
+   * - 0x104 + 0x20 × c
      - THRESHOLD(c)
      - RW
      - Tap power threshold, unsigned (0)
-   * - 0x108 + 0x20c
+   * - 0x108 + 0x20 × c
      - OFFSET(c)
      - RO
      - Tracked frequency offset F, signed, in 2^-32 turn per chip (0)
-   * - 0x10C + 0x20c
+   * - 0x10C + 0x20 × c
      - ANGLE(c)
      - RO
      - [15:0] pass-1 angle, [31:16] pass-2 residual angle, signed, in 2^-16 turn (0)
-   * - 0x110 + 0x20c
+   * - 0x110 + 0x20 × c
      - TURN(c)
      - RO
      - [15:0] burst-to-burst turn, signed, in 2^-16 turn (0)
-   * - 0x114 + 0x20c
+   * - 0x114 + 0x20 × c
      - SIGNIFICANT(c)
      - RO
      - [8:0] significant taps in pass 1, [24:16] in pass 2 (0)
@@ -306,8 +312,9 @@ only at a commit, so firmware that reads them after IRQ_STATUS.COMMIT sees one b
 frequency-offset unit of OFFSET is 1.28e6 / 2^32 Hz, about 0.3 mHz, so a 1,300 Hz offset reads as about
 4,362,000.
 
-Settings take effect at the start of the next burst, when the sequencer takes its snapshot of CTRL,
-WINDOW and the three CELL_CFG and THRESHOLD registers. A change made during a burst never affects it.
+The sequencer takes a burst's snapshot of CTRL, WINDOW and the three CELL_CFG and THRESHOLD registers
+when it starts the burst: when the burst is complete, or after the commit of the burst before if that one
+is still in processing. A change made after a burst's snapshot never affects it.
 
 A cell restarts when ENABLE is written from 0 to 1, when BANK is written with a new value, and at a reset
 of ``clk``'s domain. Its next processed burst then stores its new taps unsmoothed and measures no turn,
@@ -318,7 +325,8 @@ Coefficient window
 
 Coefficient reads and writes go to the coefficient memory, which the correlator reads in every cycle of
 a block. An access waits for the free cycle between two blocks, at most one block (132 cycles with three
-lanes, about 1.2 us), and does not wait when the correlator is idle. A write to a bank that an enabled
+lanes, about 1.2 us), and does not wait for a free cycle when the correlator is idle, although the
+access takes about four ``clk`` cycles more than a register access. A write to a bank that an enabled
 cell of the burst in processing uses is answered SLVERR and changes nothing. The intended order is to
 load a new cell's inverse midamble into a free bank and then write the cell's BANK, which takes effect
 with the next burst.
@@ -342,7 +350,9 @@ Where accesses meet
      - SLVERR, no write, while a burst whose snapshot has an enabled cell on that bank is between its
        start and its commit.
    * - Setting written during a burst
-     - Read back at once. Used from the next burst's snapshot on.
+     - Read back at once. Used from the next snapshot on (above).
+   * - IRQ_STATUS write against a new commit or dropped burst in the same cycle
+     - The bit stays set.
    * - Tap request against the tap-history writer
      - Reads win while the writer's queue is less than half full. When it is half full, and from the last
        tap of pass 2 until the queue is empty, the writer wins and the request is contended.
@@ -354,21 +364,27 @@ Where accesses meet
        itself waits until the tap-history writer's queue is empty.
    * - ``rst_n`` alone, in mid-traffic
      - Settings, estimates, counters, buffer ownership and the tap-history state return to their reset
-       values. A partly received or drained burst and any answer in flight are dropped: ``smp_ready``,
-       ``drt_valid``, ``treq_ready`` and ``tap_valid`` are low during the reset and the cycle after it.
-       The memories' contents are undefined for use. The AXI4-Lite ready outputs are low during the
-       reset, and an access that the slave had already taken is answered SLVERR. The AXI4-Lite domain
-       is otherwise undisturbed.
+       values. IRQ_STATUS and IRQ_ENABLE are cleared too, so ``irq`` falls. A partly received or drained
+       burst and any answer in flight are dropped: ``smp_ready``, ``drt_valid``, ``treq_ready`` and
+       ``tap_valid`` are low during the reset and the cycle after it (below). The memories' contents are
+       undefined for use. The AXI4-Lite ready outputs fall at the first ``axil_clk`` edge after
+       ``clk``'s domain enters reset, and an access taken up to that edge is answered SLVERR unless the
+       register bank had already completed it. After the reset an access is taken at the
+       second ``axil_clk`` edge after ``clk``'s domain leaves reset. The AXI4-Lite domain is otherwise
+       undisturbed.
    * - ``axil_rst_n`` alone, in mid-traffic
      - The slave returns to idle and its outputs to their reset values, without answering an access in
        progress. Processing, streams and tap answers go on. A register or coefficient access that the
        register bank held but had not completed is dropped, and a write that had not reached the memory
        or register does not happen.
-   * - First access after a reset ends
-     - Each reset input passes a two-flop synchronizer, so the domain leaves reset at the second rising
-       edge of its clock after the input rises. From the next edge on, every port of the domain works
-       normally: a chip, a request or an AXI4-Lite access offered in that first cycle is taken and served
-       with reset values.
+   * - Reset timing and the first access after a reset
+     - Each reset must stay low across at least two rising edges of its own clock, with that clock
+       running. Assertion is synchronized too, so the domain enters reset at the second of them, and a
+       transfer at the edges before it is taken and then dropped by the reset. Release passes the same
+       two-flop synchronizer, so the domain leaves reset at the second rising edge of its clock after the
+       input rises. A chip, a request or an AXI4-Lite access offered in the cycle after that edge is
+       taken at the fourth rising edge of the domain's clock after the input rises, and served with
+       reset values.
    * - Framing error
      - The burst is dropped, counted and flagged (above). Bursts already accepted are unaffected.
    * - Bank switch

@@ -13,9 +13,11 @@ plan, with the sizes and margins behind them.
 Data flow
 ---------
 
-A burst of 864 chips enters on the west edge and is written into one of two burst buffers. When the
-burst is complete, the sequencer takes a snapshot of the settings and runs the burst through five steps
-while the other buffer fills:
+A burst of 864 chips enters on the west edge and is written into one of two burst buffers. The
+sequencer takes a burst's snapshot of the settings when it starts the burst: when the burst is complete,
+or after the commit of the burst before if that one is still in processing. A change made after a
+burst's snapshot never affects it. The sequencer then runs the burst through five steps while the other
+buffer fills:
 
 1. Pass 1. The correlator computes 128 taps for each enabled cell and antenna from the 128-chip midamble
    window, with a separate sum for each half of the window. While it does, the frequency estimator sums
@@ -86,7 +88,7 @@ Stored samples
 ~~~~~~~~~~~~~~
 
 A 12-bit input value v is stored as 8v in 16 bits. This leaves one guard bit, so a rotated chip cannot
-overflow: the largest stored chip, 16376 + j16376, has a magnitude of 23,159. Word w of an antenna's
+overflow: the largest stored chip, -16384 - j16384, has a magnitude of 23,170. Word w of an antenna's
 burst buffer holds chip 2w in bits 31:0 and chip 2w+1 in bits 63:32, each with I in the low half and Q in
 the high half. Words 0 to 431 are used.
 
@@ -122,6 +124,12 @@ antennas
 
 and counts them in N (0 to 256). A sum over every tap is useless, because the half sums' sidelobes cancel
 the main term.
+
+THRESHOLD must lie above the power of the half-window sidelobes of the cell's code, because a sidelobe
+tap that passes it biases the angle. At the reset value 0 every tap is significant and the angle carries
+no information, so THRESHOLD is set before a cell is enabled. With several cells of similar power on the
+air, each cell's half sums also hold the others' codes, which bias its offset. No accuracy is given for
+that case.
 
 In pass 1 it also sums ``Q = sum of conj(s) * h`` over the same taps, where h is the new tap and s the
 served smoothed tap of the same cell, antenna and index (section Tap history). Q is summed only when the
@@ -364,12 +372,14 @@ clocks on their ports and times every path between them at one ``clk`` period, w
 them. There is no asynchronous clock domain.
 
 Each reset input passes a two-flop synchronizer in its own domain, so assertion and release are both
-synchronous to that domain's clock. The synchronized reset drives the asynchronous reset pins of the
-domain's flip-flops. The AXI4-Lite slave hands each access to ``reg_bank`` through a level request and
+synchronous to that domain's clock, and a reset must stay low across two rising edges of its running
+clock (interface document, section Where accesses meet). The synchronized reset drives the asynchronous
+reset pins of the domain's flip-flops. The AXI4-Lite slave hands each access to ``reg_bank`` through a level request and
 acknowledge: it raises the request only while the acknowledge is low, and ``reg_bank`` drops a held
 access whose request falls before it is acknowledged. The slave takes a write only when AWVALID and
-WVALID are both high. While ``clk``'s domain is in reset, the slave's ready outputs are low and an access
-already taken is answered SLVERR.
+WVALID are both high. The AXI4-Lite ready outputs fall at the first ``axil_clk`` edge after ``clk``'s
+domain enters reset, and an access taken up to that edge is answered SLVERR unless the register bank had
+already completed it.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 25 MHz (40 ns), and ``scan_en``
 and ``test_mode`` are high. In ``test_mode`` the reset synchronizers are bypassed and the clock gates are
