@@ -85,3 +85,39 @@ check-rtl-lockstep-fault:
 		{ echo "check-rtl-lockstep-fault: the check failed for another reason, see $(CHECKS_DIR)/lockstep_fault.log FAIL"; exit 1; }
 	@grep "^  MISMATCH" $(CHECKS_DIR)/lockstep_fault.log
 	@echo "check-rtl-lockstep-fault: the check failed on a changed gate PASS"
+
+# phase window of axil_clk against clk at the pins, at the slow and fast corners
+# Each corner is timed in a session of its own on sign-off's extraction of the final database.
+CLOCK_PHASE_SPEF ?= build/signoff/portlandite/parasitics
+CLOCK_PHASE_SDC ?= flow/constraints/portlandite_func.sdc
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PHASE_PVT_slow = slow_1p08V_125C
+PHASE_PVT_fast = fast_1p32V_m40C
+PHASE_SRAM_PVT_slow = slow_1p08V_125C
+PHASE_SRAM_PVT_fast = fast_1p32V_m55C
+
+.PHONY: report-clock-phase report-clock-phase-fault
+report-clock-phase:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in slow fast; do \
+		case $$corner in slow) pvt=$(PHASE_PVT_slow); sram=$(PHASE_SRAM_PVT_slow);; \
+			fast) pvt=$(PHASE_PVT_fast); sram=$(PHASE_SRAM_PVT_fast);; esac; \
+		test -f $(CLOCK_PHASE_SPEF)/$$pvt.spef || { echo "report-clock-phase: no $(CLOCK_PHASE_SPEF)/$$pvt.spef FAIL"; exit 1; }; \
+		ODB=$(RESULTS)/6_final.odb SDC=$(CLOCK_PHASE_SDC) SPEF=$(CLOCK_PHASE_SPEF)/$$pvt.spef CORNER=$$corner \
+			LIBS="$(WORK)/restricted/sg13g2_stdcell_$$pvt.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$sram.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist_$$sram.lib" \
+			timeout 1800 openroad -no_splash -exit flow/checks/clock_phase.tcl > $(CHECKS_DIR)/clock_phase_$$corner.log 2>&1 \
+			|| { tail -5 $(CHECKS_DIR)/clock_phase_$$corner.log; echo "report-clock-phase: $$corner FAIL"; exit 1; }; \
+		grep -e "^setup \|^hold \|^clock phase" $(CHECKS_DIR)/clock_phase_$$corner.log; \
+	done
+
+# With the two clocks declared asynchronous there is no path between them, so the report must fail.
+report-clock-phase-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@cp $(CLOCK_PHASE_SDC) $(CHECKS_DIR)/clock_phase_fault.sdc
+	@echo "set_clock_groups -asynchronous -group clk -group axil_clk" >> $(CHECKS_DIR)/clock_phase_fault.sdc
+	@if $(MAKE) --no-print-directory report-clock-phase CLOCK_PHASE_SDC=$(CHECKS_DIR)/clock_phase_fault.sdc \
+		CHECKS_DIR=$(CHECKS_DIR)/clock_phase_fault > $(CHECKS_DIR)/clock_phase_fault.log 2>&1; \
+	then echo "report-clock-phase-fault: the report passed with no path between the clocks FAIL"; exit 1; fi
+	@grep -q "FAIL no setup path from clk to axil_clk" $(CHECKS_DIR)/clock_phase_fault/clock_phase_slow.log || \
+		{ echo "report-clock-phase-fault: the report failed for another reason FAIL"; exit 1; }
+	@echo "report-clock-phase-fault: the report failed as it must PASS"
