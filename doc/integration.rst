@@ -382,6 +382,9 @@ Open items
   ``scan_en`` and ``test_mode`` low only. Its release run ended SIGNOFF PASS with 31 checks passed.
 - The ``clk`` insertion is 168 ps under its limit on the extrapolator's table entries, for the reasons
   given under Clocks and resets.
+- The lead and lag of ``axil_clk`` against ``clk`` at the pins that the paths between the two clocks
+  allow (section Clocks and resets) are not given yet. ``make report-clock-phase`` reads them from the
+  final database and sign-off's extraction of it, each corner in its own session.
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is timed by neither mode.
 - The timing views cover the functional mode only. In shift the chip times the scan ports against the
   netlist and SPEF with the shift constraints.

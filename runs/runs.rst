@@ -320,3 +320,13 @@ database of r12, release 1.1, after both passes of its ECO, with the standard ce
      - clean
      - 1,738,859
      - 24
+   * - r13, rebuild of release 1.1 at c6370f3 on a new machine
+     - 989a4d4
+     - first ECO (stopped at the session's end, before the second ECO pass)
+     - -0.389 (before the first ECO)
+     -
+     -
+     - 0
+     - clean (detailed route)
+     -
+     - 25
