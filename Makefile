@@ -25,7 +25,7 @@ help:
 	@echo "flow:   restricted-views synth floorplan place cts route final eco eco2 views ci-flow power-sources"
 	@echo "checks: check-banned check-clock-insertion check-scan check-xprop check-utilization check-rtl-lockstep"
 	@echo "        check-mutant-proofs check-views-banned check-views-lef check-views-liberty"
-	@echo "        report-clock-phase"
+	@echo "        report-clock-phase (CLOCK_PHASE_SPEF=extraction folder, CLOCK_PHASE_CELL_DIR=cell views)"
 	@echo "        (each with -fault)"
 	@echo "all:    signoff (every stage, the views, the sign-off command and the own checks)"
 	@echo "        (WORK=build folder, VARIANT=flow variant, LANES=lane count for a trial,"

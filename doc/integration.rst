@@ -130,8 +130,43 @@ Clocks and resets
 
 The block expects ``clk`` at 115 MHz and ``axil_clk`` at 57.5 MHz from one source, with every rising
 edge of ``axil_clk`` on a rising edge of ``clk`` at the block's pins. Paths between the two clocks are
-timed inside the block at one ``clk`` period, so the chip's clock controller must keep that phase
-relation. Both trees enter at the centre of the north edge. The ``axil_clk`` tree is delayed near its
+timed inside the block at one ``clk`` period, and the timing views carry only port arcs, so chip
+timing never checks them. The chip's clock controller must keep the ``axil_clk`` edge at its pin within
+the window below of the ``clk`` edge at its pin. The window is the worst setup and hold slack of the
+register paths between the two clocks in both directions, with the constraints' clock uncertainty
+(0.26 ns for setup, 0.05 ns for hold) kept, read by ``make report-clock-phase`` on the final database
+of run r13 and sign-off's extraction of it, each corner in its own session. A later ``axil_clk`` takes
+setup slack from the paths out of the slave into the register bank and hold slack from the paths into
+the slave, and an earlier one the reverse. The figures come from the flow's restricted views of the
+kit's cells. Sign-off reads the flow platform's copy of the cells, an earlier revision, with which the
+same report (``CLOCK_PHASE_CELL_DIR=$FLOW_HOME/platforms/ihp-sg13g2/lib``) gives a wider window, in
+brackets, and sign-off's worst setup slack of +0.208 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Corner (run r13)
+     - Lag allowed (ns)
+     - Lead allowed (ns)
+     - Paths that bind (hold checks)
+   * - slow
+     - 0.113 (0.165)
+     - 1.140 (1.193)
+     - lag: ``u_reg_bank.reg_read_data[28]`` to ``u_axil_slave.s_axil_rdata[28]``; lead:
+       ``u_axil_slave.reg_byte_enable[2]`` to ``u_reg_bank.byte_mask[23]``
+   * - fast
+     - 0.067 (0.101)
+     - 0.358 (0.392)
+     - lag: ``u_reg_bank.reg_read_data[21]`` to ``u_axil_slave.s_axil_rdata[21]``; lead:
+       ``u_axil_slave.reg_byte_enable[2]`` to ``u_reg_bank.byte_mask[23]``
+
+Over both corners, ``axil_clk`` may lag ``clk`` by at most 0.067 ns and lead it by at most 0.358 ns at
+the pins. Setup leaves more room: 1.154 ns (slow) and 5.808 ns (fast) for the lag, 1.184 ns and
+5.752 ns for the lead. Run r13 rebuilt release 1.1's database from an empty folder at the same commit;
+its ECO passes and its sign-off setup and hold slack (+0.208 and +0.060 ns) equal r12's.
+
+Both trees enter at the centre of the north edge. The ``axil_clk`` tree is delayed near its
 pin to the mean insertion of ``clk``, so paths between the two clocks see little skew. In r12
 sign-off puts the port registers of ``clk`` within 0.22 ns of that clock's mean arrival at the slow
 corner, and those of ``axil_clk`` within 0.007 ns.
@@ -382,9 +417,6 @@ Open items
   ``scan_en`` and ``test_mode`` low only. Its release run ended SIGNOFF PASS with 31 checks passed.
 - The ``clk`` insertion is 168 ps under its limit on the extrapolator's table entries, for the reasons
   given under Clocks and resets.
-- The lead and lag of ``axil_clk`` against ``clk`` at the pins that the paths between the two clocks
-  allow (section Clocks and resets) are not given yet. ``make report-clock-phase`` reads them from the
-  final database and sign-off's extraction of it, each corner in its own session.
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is timed by neither mode.
 - The timing views cover the functional mode only. In shift the chip times the scan ports against the
   netlist and SPEF with the shift constraints.

@@ -322,10 +322,10 @@ database of r12, release 1.1, after both passes of its ECO, with the standard ce
      - 24
    * - r13, rebuild of release 1.1 at c6370f3 on a new machine
      - 989a4d4
-     - first ECO (stopped at the session's end, before the second ECO pass)
-     - -0.389 (before the first ECO)
+     - GDS, both ECO passes; sign-off extraction and slack only (PASS); clock phase report
+     - +0.208
      -
-     -
+     - +0.082
      - 0
      - clean (detailed route)
      -

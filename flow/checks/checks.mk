@@ -90,6 +90,9 @@ check-rtl-lockstep-fault:
 # Each corner is timed in a session of its own on sign-off's extraction of the final database.
 CLOCK_PHASE_SPEF ?= build/signoff/portlandite/parasitics
 CLOCK_PHASE_SDC ?= flow/constraints/portlandite_func.sdc
+# standard-cell views: the flow's restricted views of the kit's cells by default; sign-off reads the
+# flow platform's copy of the cells, $(FLOW_HOME)/platforms/ihp-sg13g2/lib, an earlier revision
+CLOCK_PHASE_CELL_DIR ?= $(WORK)/restricted
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 PHASE_PVT_slow = slow_1p08V_125C
 PHASE_PVT_fast = fast_1p32V_m40C
@@ -104,7 +107,7 @@ report-clock-phase:
 			fast) pvt=$(PHASE_PVT_fast); sram=$(PHASE_SRAM_PVT_fast);; esac; \
 		test -f $(CLOCK_PHASE_SPEF)/$$pvt.spef || { echo "report-clock-phase: no $(CLOCK_PHASE_SPEF)/$$pvt.spef FAIL"; exit 1; }; \
 		ODB=$(RESULTS)/6_final.odb SDC=$(CLOCK_PHASE_SDC) SPEF=$(CLOCK_PHASE_SPEF)/$$pvt.spef CORNER=$$corner \
-			LIBS="$(WORK)/restricted/sg13g2_stdcell_$$pvt.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$sram.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist_$$sram.lib" \
+			LIBS="$(CLOCK_PHASE_CELL_DIR)/sg13g2_stdcell_$$pvt.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_$$sram.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist_$$sram.lib" \
 			timeout 1800 openroad -no_splash -exit flow/checks/clock_phase.tcl > $(CHECKS_DIR)/clock_phase_$$corner.log 2>&1 \
 			|| { tail -5 $(CHECKS_DIR)/clock_phase_$$corner.log; echo "report-clock-phase: $$corner FAIL"; exit 1; }; \
 		grep -e "^setup \|^hold \|^clock phase" $(CHECKS_DIR)/clock_phase_$$corner.log; \
