@@ -81,8 +81,8 @@ Runs
        bank in use
      - R3
    * - ``fullscale``
-     - Case ``fullscale``, then a ``rst_n`` pulse, the reset values, and case ``rounding`` from the
-       fresh start
+     - Case ``fullscale``, then 303 chips of a burst without ``smp_last`` and a ``rst_n`` pulse while
+       that burst is coming in, the reset values, and case ``rounding`` from the fresh start
      - R5, rounding of the rotation
    * - ``fade``
      - Case ``fade``
@@ -160,7 +160,9 @@ Results on the RTL
 
 Every run passes on the RTL (``LANES`` at 3) with the cases of ``tests/cases/``. The seconds are the
 CPU time of one run as sign-off builds and runs the bench (Verilator 5.046, one thread), 9.5 s for
-the first eleven.
+the first eleven. The ``fullscale`` row was measured again after that run gained its part burst, in
+sign-off's bench check on a machine that was also running synthesis, where the other eleven runs took
+14.6 s together.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +189,9 @@ the first eleven.
      - 1.0
      -
    * - ``fullscale``
-     - 92,259
-     - 0.4
-     - cases ``fullscale`` and ``rounding``
+     - 92,565
+     - 0.7
+     - cases ``fullscale`` and ``rounding``, 303 chips of a burst before the ``rst_n`` pulse
    * - ``fade``
      - 106,123
      - 0.5
@@ -360,6 +362,16 @@ partial product in the extrapolator's rotator used to survive as well. It change
 before the rounding by 2^15, so it shows in only about one answer part in 8,000, and no random case
 had hit one. Case ``rounding`` puts every answer next to a rounding step, and the ``fullscale`` run
 now fails with this mutant on 39 answers.
+
+A lost reset of the write pointer of the input queue (``sample_in.sv``, the line
+``write_pointer <= '0;`` of the reset arm removed) is not in sign-off's draw. In a simulation that starts from zeros it
+shows only after a ``rst_n`` pulse that falls when the chips taken since the last reset are not a
+multiple of four, because the write pointer then keeps its old value while the read pointer and the
+count start again at zero. Whole bursts are 864 chips. The ``fullscale`` run therefore takes 303 chips
+of a burst before its ``rst_n`` pulse, which leaves the write pointer at 3. With the change made in a
+scratch copy of the RTL, the queue hands on three stale entries before the first chip of case
+``rounding`` and every chip of its burst three places late. No burst of the case is committed, and the
+run fails at its watchdog at cycle 348,508. The other eleven runs pass with the change.
 
 Arrays as registers
 ~~~~~~~~~~~~~~~~~~~

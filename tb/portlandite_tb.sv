@@ -1518,8 +1518,17 @@ module portlandite_tb;
   // domain leaves reset, and it must then be served.
   task automatic run_fullscale();
     logic [1:0] response;
+    bit aborted;
     run_case("fullscale");
 
+    // rst_n falls while a burst is coming in. 303 chips leave the write pointer of the input queue at
+    // 3, not at a multiple of four as whole bursts do, and case rounding must still pass afterwards.
+    send_chips(-1, 303, -1, aborted);
+    if (aborted)
+      fail("the part burst before rst_n was aborted");
+    $display("rst_n pulse with 303 chips of a burst taken");
+    repeat (4)
+      @(negedge clk);
     axi_acquire();
     fork
       core_reset_pulse(16);
