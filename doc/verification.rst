@@ -372,6 +372,10 @@ of a burst before its ``rst_n`` pulse, which leaves the write pointer at 3. With
 scratch copy of the RTL, the queue hands on three stale entries before the first chip of case
 ``rounding`` and every chip of its burst three places late. No burst of the case is committed, and the
 run fails at its watchdog at cycle 348,508. The other eleven runs pass with the change.
+Sign-off's gate-level check has not run the ``fullscale`` run in this form: release 1.1's 24 of 24
+items are from the bench before it. ``flow/checks/rtl_lockstep.py`` ran it on a netlist synthesized
+from the current RTL, from random initial values (seed 7), and found the outputs that it compares
+equal at all 92,556 ``clk`` edges. No final netlist was built for it.
 
 Arrays as registers
 ~~~~~~~~~~~~~~~~~~~
